@@ -138,11 +138,13 @@ eco: final
 	  $(ECO_RESULTS)/6_final.gds,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/report.json $(COMMON_INPUTS) flow/eco.tcl)
 
 # HAND-OFF VIEWS
-# Each Liberty view and its parasitics come from a session with that corner alone.
+# Each Liberty view and its parasitics come from a session with that corner alone, and so does each integration
+# report of a mode and corner (flow/views.tcl, VIEW=reports), written to view_reports.
 VIEWS = $(FLOW_WORK)/views
 VIEW_EXTRACTION = $(FLOW_WORK)/views_extraction
+VIEW_REPORTS = $(FLOW_WORK)/view_reports
 VIEW_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) \
-  VIEW_EXTRACTION=$(CURDIR)/$(VIEW_EXTRACTION)
+  VIEW_EXTRACTION=$(CURDIR)/$(VIEW_EXTRACTION) VIEW_REPORTS=$(CURDIR)/$(VIEW_REPORTS)
 
 views: eco
 	$(call step,8_views,rm -rf $(VIEWS) && mkdir -p $(VIEWS) && cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/brunnera_sb.gds \
@@ -156,6 +158,10 @@ views: eco
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_typical VIEW=liberty CORNERS=typical \
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_fast VIEW=liberty CORNERS=fast,\
 	  $(VIEWS)/brunnera_sb_fast.lib,$(ECO_RESULTS)/6_final.gds $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl)
+	$(call step,8_view_reports,rm -rf $(VIEW_REPORTS) \
+	  $(foreach mode,func shift,$(foreach corner,slow typical fast,\
+	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_reports_$(mode)_$(corner) VIEW=reports VIEW_MODE=$(mode) CORNERS=$(corner))),\
+	  $(VIEW_REPORTS)/shift_fast_summary.txt,$(VIEWS)/brunnera_sb_fast.lib $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl)
 
 # The committed picture of the routed block is scaled down to 16 colours to keep it small.
 route-image: eco

@@ -40,13 +40,19 @@ set misses [expr {min([worst max slow], [worst max fast]) < 0 || min([worst min 
 # DETAILED ROUTING
 # Detailed routing can stop at a pin without an access point (DRT-1231) on a net that the round did not touch.
 # The pins named in this run's log lose the wires of every net of their cell, and routing starts again, at
-# most three times.
-proc pins_without_access {} {
+# most three times; a cell named a second time is also mirrored in place.
+proc run_log {} {
   set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
   if {![file readable $log]} {
     utl::error FLW 813 "cannot read this run's log $log to find the pins without an access point"
   }
-  set stream [open $log]
+  return $log
+}
+
+# Pins named by DRT-1231 in the run's log from the given offset on.
+proc pins_without_access {offset} {
+  set stream [open [run_log]]
+  seek $stream $offset
   set text [read $stream]
   close $stream
   set pins {}
@@ -62,6 +68,7 @@ proc route_eco {} {
   set block [ord::get_db_block]
   set done {}
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set offset [file size [run_log]]
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1} message]} {
       return
     }
@@ -69,15 +76,23 @@ proc route_eco {} {
       error $message
     }
     set cleared {}
-    foreach pin [pins_without_access] {
-      if {$pin in $done} {
-        continue
-      }
-      lappend done $pin
+    set flipped {}
+    foreach pin [pins_without_access $offset] {
       set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
       if {$inst eq "NULL"} {
         utl::error FLW 814 "no cell for the pin $pin without an access point"
       }
+      if {$pin in $done} {
+        # Cleared wires were not enough: the cell is mirrored about its vertical axis in place, which the row
+        # allows, so that the router computes its pins' access anew.
+        if {[$inst getName] in $flipped} {
+          continue
+        }
+        set orient [$inst getOrient]
+        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+        lappend flipped [$inst getName]
+      }
+      lappend done $pin
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -86,10 +101,10 @@ proc route_eco {} {
         }
       }
     }
-    if {![llength $cleared]} {
+    if {![llength $cleared] && ![llength $flipped]} {
       utl::error FLW 815 "detailed routing stopped at a pin without an access point, and no new pin is named in the log"
     }
-    puts "ECO: detailed routing stopped at a pin without an access point; [llength $cleared] nets of its cells lose their wires and routing starts again: [join $cleared {, }]"
+    puts "ECO: detailed routing stopped at a pin without an access point; [llength $flipped] cells mirrored ([join $flipped {, }]), [llength $cleared] nets of the named cells lose their wires and routing starts again: [join $cleared {, }]"
   }
   utl::error FLW 816 "detailed routing stopped three times at pins without an access point"
 }
