@@ -127,7 +127,7 @@ ECO_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/eco
 ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
 ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco
 
-.PHONY: eco views route-image drop-map signoff
+.PHONY: eco views report-excerpt route-image drop-map signoff
 
 eco: final
 	$(call step,7_eco_parasitics,rm -rf $(ECO_PARASITICS) && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml \
@@ -162,6 +162,11 @@ views: eco
 	  $(foreach mode,func shift,$(foreach corner,slow typical fast,\
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_reports_$(mode)_$(corner) VIEW=reports VIEW_MODE=$(mode) CORNERS=$(corner))),\
 	  $(VIEW_REPORTS)/shift_fast_summary.txt,$(VIEWS)/brunnera_sb_fast.lib $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl)
+
+# The committed excerpt of the integration reports: the six summaries that make views writes.
+report-excerpt:
+	cat $(foreach mode,func shift,$(foreach corner,slow typical fast,$(VIEW_REPORTS)/$(mode)_$(corner)_summary.txt)) \
+	  > runs/release_1_0_reports.txt
 
 # The committed picture of the routed block is scaled down to 16 colours to keep it small.
 route-image: eco

@@ -466,12 +466,17 @@ Verilog model replays a trace from ``tests/cases`` for simulation.
 Integration reports
 -------------------
 
-``make signoff`` writes the sign-off report to ``build/signoff/brunnera_sb``
-and the logs of the project's checks to ``build/checks``. Report files
-named below without a folder lie in the sign-off report's folder. Sign-off
-times both modes at SS, TT and FF with extracted parasitics, 5% OCV and the
-clock uncertainty. The figures of the release stand in the Release 1.0 run
-record.
+``make views`` writes the timing reports for integration into
+``build/flow/view_reports``, one OpenROAD session for each mode and corner,
+with the constraints of the mode, the tree built, and the parasitics that
+sign-off extracted from the ECO database (the typical corner takes the slow
+corner's file, as the views do). ``make signoff`` writes the sign-off report
+to ``build/signoff/brunnera_sb`` and the logs of the project's checks to
+``build/checks``. Sign-off times both modes at SS, TT and FF with extracted
+parasitics, 5% OCV and the clock uncertainty. The six summaries of the
+release run are committed as an excerpt in the run record's companion file
+``runs/release_1_0_reports.txt`` (``make report-excerpt``); the figures of
+the release stand in the Release 1.0 run record.
 
 Figures of a path through an SRAM rest on the kit's typical-only SRAM views,
 which the constraints derate by 10% instead of 5%. Figures of drop and power
@@ -482,53 +487,49 @@ rest on the specification's assumed macro power. Both kinds are estimates.
 
    * - report
      - modes and corners
-     - report file
+     - file
      - estimate
-   * - setup, the five worst paths of each clock
+   * - worst setup and hold slack of each clock, of each port group's inputs and outputs against its budget (the port delays), of the droop path and of the monitor's outputs into the block
      - functional and shift, at SS, TT and FF
-     - ``timing/MODE/CORNER/setup.rpt``
+     - ``view_reports/MODE_CORNER_summary.txt``
      - where a path passes through an SRAM
-   * - hold, the five worst paths of each clock
+   * - setup and hold, the three worst paths of each clock, with the clock paths expanded
      - functional and shift, at SS, TT and FF
-     - ``timing/MODE/CORNER/hold.rpt``
+     - ``view_reports/MODE_CORNER_setup.rpt``, ``view_reports/MODE_CORNER_hold.rpt``
      - where a path passes through an SRAM
-   * - worst slack of each kind (setup, hold, output setup and hold, recovery, removal, clock gating)
+   * - droop path, monitor pin to ``pwr_droop_alarm``, against its 400 ps bound
      - functional and shift, at SS, TT and FF
-     - ``report.json``, check ``slack``
+     - ``view_reports/MODE_CORNER_droop.rpt``; at SS also ``build/checks/droop-delay.log``
+     - no
+   * - the monitor's interface (strobe, reading and droop alarm into the block, bounded; enable and trim, which the monitor's views do not check)
+     - functional and shift, at SS, TT and FF
+     - ``view_reports/MODE_CORNER_monitor.rpt``; crossings in sign-off's ``report.json``, check ``crossings``, with ``crossings/crossings.tsv``
+     - no
+   * - worst slack of each kind (setup, hold, output setup and hold, recovery, removal, clock gating), as sign-off judges it
+     - functional and shift, at SS, TT and FF
+     - sign-off's ``report.json``, check ``slack``, with ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``
      - where a path passes through an SRAM
    * - port delays held to the budgets
      - functional and shift
-     - ``report.json``, check ``sdc``
+     - sign-off's ``report.json``, check ``sdc``
      - no
-   * - port paths against their budgets
-     - functional and shift, at SS, TT and FF
-     - ``report.json``, check ``slack`` (input paths under setup and hold, output paths under output setup and hold). No report gives the worst slack of each port group separately.
-     - where a path passes through an SRAM
    * - mean clock arrival of each clock, and port registers against it
      - functional and shift, at SS, TT and FF
-     - ``report.json``, check ``clocks``
-     - no
-   * - droop path, monitor pin to ``pwr_droop_alarm``
-     - functional, SS, extracted parasitics
-     - ``build/checks/droop-delay.log``
-     - no
-   * - the monitor's interface (strobe, reading and droop alarm into their synchronizers)
-     - functional and shift
-     - ``report.json``, checks ``crossings`` and ``slack``, with ``crossings/crossings.tsv``. Their bounded paths show in ``setup.rpt`` only when they are among the five worst of their clock.
+     - sign-off's ``report.json``, check ``clocks``
      - no
    * - static drop of ``VDD`` and ``VSS``
      - functional, TT
-     - ``report.json``, check ``ir``, with each node in ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
+     - sign-off's ``report.json``, check ``ir``, with each node in ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
      - yes
    * - drop at the monitor's supply pins
      - functional, TT
      - ``build/checks/monitor-ir.log``
      - yes
-   * - drop map picture
+   * - drop map pictures of both rails
      - functional, TT
-     - none. No target draws it, and the node voltages above are the data it would be drawn from.
+     - ``runs/brunnera_sb_drop_vdd.png`` and ``runs/brunnera_sb_drop_vss.png``, drawn by ``make drop-map`` from sign-off's node voltages
      - yes
    * - power on the workload
      - functional, TT
-     - ``report.json``, check ``power``, with each instance in ``power/instances.tsv``
+     - sign-off's ``report.json``, check ``power``, with each instance in ``power/instances.tsv``
      - yes
