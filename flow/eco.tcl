@@ -624,19 +624,33 @@ if {$misses || [llength $moved_cells] || [llength $upsized] || [llength $retappe
   }
   global_connect
 
-  # Nets whose pins changed or moved lose their wires and are routed again.
+  # Every net loses its wires and detailed routing starts afresh on the global routes' guides: the original
+  # guides of the untouched nets, which the database keeps, and the incremental global route's of the nets
+  # whose pins changed or moved. Routing only the changed nets stopped twice on the release run's database,
+  # in the third iteration, at SI pins of untouched flops near new cells that had no access point (DRT-1231),
+  # and clearing the named cells' nets only moved the stop to another flop.
   set changed 0
   dict for {name pins} [net_shapes] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
       incr changed
     }
   }
-  puts "ECO: $changed nets to route again"
   global_route -end_incremental
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        ![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  puts "ECO: $changed nets changed; $cleared nets lose their wires and are routed again, $unguided of them without a guide"
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
   route_eco
   filler_placement $::env(FILL_CELLS)
