@@ -266,8 +266,8 @@ must connect to each stripe. Signals inside the block are routed on M2 to M7.
 
 The specification limits the static drop to 3% of the supply per rail, from
 the chip's source to any cell, and to 1% at the monitor's supply pins. The
-drops of the levels add, so the limit is shared between them. We hold the
-block's own drop, from its M9 pins to its cells, to 2.5% per rail. The chip
+drops of the levels add, so the limit is shared between them. The block holds
+its own drop, from its M9 pins to its cells, to 2.5% per rail. The chip
 may use the remaining 0.5% per rail, from its source to the block's pins. The
 drop is solved at the typical corner, so the millivolts below are of 0.70 V.
 

@@ -91,7 +91,7 @@ synchronized rising edge (the qualified scheme). The reading is valid from
 5 ns before to 15 ns after the strobe edge, so the load edge must fall inside
 that window at every phase of the strobe against ``clk_reg``.
 
-We take the strobe edge at the monitor pin as time 0 and T = 2.222 ns. If the
+The strobe edge at the monitor pin is time 0, and T = 2.222 ns. If the
 first synchronizer stage takes the strobe on an edge at time e1, the second
 stage rises at e1 + T and the load follows at e1 + 2T. The earliest e1 is just
 after time 0. The latest comes when the strobe arrives at the end of its
@@ -494,7 +494,7 @@ M7 straps that join the mesh to the M6 straps, M5 and M6 straps, and the M1 and 
 SRAMs and the monitor take their supply on M4, so each of them gets its own M5 straps that join the core's
 M6. Signals keep M2 to M7.
 
-We derived the grid from the current of each region at 0.7 V:
+The grid is derived from the current of each region at 0.7 V:
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +573,7 @@ estimates below were made with two current maps and the larger drop is quoted.
 Each M7 strap with its spacing blocks 11 M7 tracks, so the two straps of every 10.8 um take 22 of the 169
 tracks (13%). Signals use about 7% of M7.
 
-We dropped the M5 to M8 via stacks of the first grid. Their M6 and M7 pads were as tall as an M8 strap
+The M5 to M8 via stacks of the first grid are gone. Their M6 and M7 pads were as tall as an M8 strap
 (1.6 um), above the deck's 640 nm maximum width of M6. The V6 and V7 arrays are placed at the cut pitches
 above because pdngen's default arrays break the deck's cut spacing.
 

@@ -1,11 +1,11 @@
 Clock tree at 48 entries
 ========================
 
-We took the placement of the 48-entry RTL (commit d9313d8, the one before the version rule) through the
+This run took the placement of the 48-entry RTL (commit d9313d8, the one before the version rule) through the
 resizer, legalization and ``make cts`` on eight pinned cores, with the wide-leaf split of the clock-tree hook.
 Timing is at SS with OCV and clock uncertainty, hold also at FF, with placement parasitics and clock wires
 estimated on M5. SRAM arcs come from the kit's typical-only views, so every figure through an SRAM is an
-estimate. The run then started global routing, which we stopped after ten extra iterations once the
+estimate. The run then started global routing, which was stopped after ten extra iterations once the
 release run of the next commit had been placed.
 
 Tree
@@ -68,8 +68,8 @@ Repair
      - not reported
      - LVT 26.3%, RVT 64.2%, SLVT 9.5%
 
-Hold repair took 16 of the step's 22 minutes. We sorted the hold endpoints of the tree before repair
-(``4_1_cts_tree.odb``) by pin and launching clock. Within 10 ps of the margin at FF, 2,257 are scan inputs
+Hold repair took 16 of the step's 22 minutes. Sorted by pin and launching clock, the hold endpoints of the
+tree before repair (``4_1_cts_tree.odb``) are these: within 10 ps of the margin at FF, 2,257 are scan inputs
 fed from other flops, 429 are functional flop inputs, and about 600 are SRAM write data, mask and address
 pins. The rest, about one per port bit, are port registers of ``wb_``, ``mac_``, ``cmd_`` and ``reg_``
 against their input delay of 0% of the period. Scan hops that cross leaves of the tree take most of the

@@ -26,8 +26,8 @@ Before the restitch 4,977 of 13,461 hops stayed inside one clock leaf, and after
    Scan hops inside one clock leaf after restitching: 12082 of 13461, 4 buffers left driving nothing removed
    Scan port buffers added: 34
 
-Hold repair after the tree found 2,816 endpoints and left 4,893 hold cells (4,885 HB2xp67). We traced
-each one's load: 1,903 feed logic, 767 a flop's D, 453 a data SRAM input, 1,325 another hold cell, and
+Hold repair after the tree found 2,816 endpoints and left 4,893 hold cells (4,885 HB2xp67). By
+the load of each: 1,903 feed logic, 767 a flop's D, 453 a data SRAM input, 1,325 another hold cell, and
 only 415 a scan input, against 6,914 of 10,867 in the first full pass. The rest comes from the skew of the
 tree, which this run did not change (141.5 ps at SS).
 

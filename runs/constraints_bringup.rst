@@ -2,7 +2,7 @@ Constraints bring-up
 ====================
 
 The sign-off tool's early run reads both modes' SDC on a netlist or a placed database and judges the
-constraints against the specification's limits. We ran it four times, first on the synthesized netlist and
+constraints against the specification's limits. It ran four times, first on the synthesized netlist and
 then on the database of the first placement::
 
    signoff run signoff/brunnera_sb.toml --early <netlist or placed database> --out build/signoff_early_flow

@@ -5,7 +5,7 @@ The first synthesis at the planned 64 entries gave 77,865 cells, and the
 second 80,682, against the plan's 48,000. The entry table with its age matrix
 alone mapped to about 46,000 cells at 64 entries and 30,800 at 48. The
 specification allows 48 to 64 entries, set to the count whose synthesized
-size comes nearest 48,000, so we set ``ENTRIES = 48``. Even there the block
+size comes nearest 48,000, so ``ENTRIES`` is set to 48. Even there the block
 is about 69,000 cells; the excess over the plan is in the entry table (the
 command compare on every entry, the predecessor links and the 48:1 pick
 multiplexer) and in the back end (30,000 cells against 24,500 planned).
@@ -75,7 +75,7 @@ A1 path there is still about 330 ps of wire and buffers from A0, 390 ps of
 44-bit compare mapped to AND5 chains by the area script, 170 ps of any-hit
 reduction and 100 ps to the data store's row. Four kept copies of the A0
 registers, each feeding a quarter of the table, reached only about 1000 ps,
-because the copies stay near the west port; we did not take them.
+because the copies stay near the west port; they were not taken.
 
 The worst paths of the design after the change are the port gating by the
 core reset and ``eng_data`` toward the east edge, which the second reset

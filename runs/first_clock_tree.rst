@@ -1,8 +1,8 @@
 First clock tree
 ================
 
-We took the placed database of the working tree's RTL (``ENTRIES`` 64, 81,393 synthesized cells) through
-the resizer, legalization and ``make cts`` in our own work folder, on six pinned cores. Timing is at SS with
+This run took the placed database of the working tree's RTL (``ENTRIES`` 64, 81,393 synthesized cells) through
+the resizer, legalization and ``make cts`` in a work folder of its own, on six pinned cores. Timing is at SS with
 OCV and clock uncertainty, hold also at FF, with placement parasitics and clock wires estimated on M5. SRAM
 arcs come from the kit's typical-only views, so every figure through an SRAM is an estimate.
 

@@ -56,8 +56,8 @@ than after the tree over 2,156 endpoints, and made it worse while rerouting each
    0* |  0 |  0 |  0 |  0 |  0 |  +0.0% | -606.019 |  -82022.0 | -259972.8 |  2156 | u_drain.u_fill_int.data\[108\]$_DFF_P_/D
   10* |  0 |  8 |  0 |  0 |  1 |  +0.0% | -748.359 |  -81828.9 | -277336.3 |  2156 | u_drain.u_fill_int.data\[108\]$_DFF_P_/D
 
-The same endpoint read +253 ps with the saved route guides and placement-style estimates, so we took the
-figure as an artifact of the global-route estimate and stopped the run. The global-route step now repairs
+The same endpoint read +253 ps with the saved route guides and placement-style estimates, so the
+figure was taken as an artifact of the global-route estimate and the run was stopped. The global-route step now repairs
 nothing and only reports, and the ECO stage repairs on extracted parasitics. The second attempt stopped
 after routing, because the step's report needs the clock-arrival helpers that the flow's written SDC does
 not load. The third went through:
@@ -105,8 +105,8 @@ The report of the fifth iteration put 1,035 of 1,046 markers on clock nets, 1,01
        srcs: net:clknet_4_0__leaf_u_miss.g_buffer\[0\].data_clk
        bbox = (61.6800, 164.2070) - (61.7040, 164.2400) on Layer M5
 
-The clock rule widened M5 to 48 nm, and where such a wire meets a via the union is no rectangle. We stopped
-the route in its seventh iteration. ``flow/pre_detail_route.tcl`` now sets the rule's widths back to each
+The clock rule widened M5 to 48 nm, and where such a wire meets a via the union is no rectangle. The route was
+stopped in its seventh iteration. ``flow/pre_detail_route.tcl`` now sets the rule's widths back to each
 layer's own before detailed routing and keeps the double spacing, so the global routes stand and only
 detailed routing runs again. That run used fourteen threads (``FLOW_THREADS=14``) from detailed routing on,
 to finish within the session.
@@ -134,8 +134,8 @@ fill word's select into the SECDED decode of D2, and most of its delay sits in a
 
 The resizer after placement and after the tree saw these nets with the platform's estimated wire RC, and
 the routed wires of the same nets carry several times that resistance. Placement and the tree therefore
-looked closed while the routed block is not. We stopped the ECO round, whose timing repair would have
-started from 2,299 failing endpoints, and ran the whole sign-off on the routed database instead.
+looked closed while the routed block is not. The ECO round, whose timing repair would have
+started from 2,299 failing endpoints, was stopped, and the whole sign-off ran on the routed database instead.
 
 Whole sign-off run
 ------------------

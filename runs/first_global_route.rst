@@ -18,7 +18,7 @@ report put single clock nets at the top::
    comment: capacity:17 usage:200 overflow:183
 
 Each leaf net reaches its register pins on M1 and M2, and with only M5 and M6 open to it the router stacks
-its wires at the pins' gcells. We stopped the run. The clock nets now route on M4 to M7, as the platform
+its wires at the pins' gcells. The run was stopped. The clock nets now route on M4 to M7, as the platform
 sets them, and their rule still widens and spaces them on M5 and M6.
 
 Repair on global routes
@@ -49,7 +49,7 @@ searches the congested nets near it::
    est::EstimateParasitics::ensureWireParasitic(...)
    rsz::RepairDesign::makeRepeater(...)
 
-At that pace the step would have taken about eleven hours, so we stopped it. Slew and capacitance are
+At that pace the step would have taken about eleven hours, so it was stopped. Slew and capacitance are
 repaired after the tree with placement parasitics. The global-route step now skips the flow's repair and
 runs only repair_timing for setup and hold at both corners, inside one incremental routing session
 (``flow/post_global_route.tcl``).

@@ -1,7 +1,7 @@
 First placement
 ===============
 
-We ran ``make ci-flow`` and ``make place-image`` on the RTL of the design's file list as it stood in the
+This run is ``make ci-flow`` and ``make place-image`` on the RTL of the design's file list as it stood in the
 working tree, before its first commit. The flow stopped after timing-driven global placement, with scan
 flops and stitched chains, the RTL's clock gates, OCV derates and clock uncertainty, and before any timing
 repair. Timing is at the slow corner with estimated wires and ideal clocks, and every SRAM arc comes from the

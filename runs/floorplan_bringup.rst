@@ -14,7 +14,7 @@ The first grid joined the M6 straps to the M8 mesh directly. pdngen reported::
    [ERROR PDN-0179] Unable to repair all channels.
 
 M6 and M8 both run horizontally in this kit, and pdngen places vias only where straps cross, so the M6 straps
-were joined to nothing above them. We now join M8 to the vertical M5 straps with via stacks, at a cut pitch of
+were joined to nothing above them. The grid now joins M8 to the vertical M5 straps with via stacks, at a cut pitch of
 0.078 um for the cuts between M6 and M7. M7 carries no straps and stays free for signals. The M8 to M9 vias
 use a cut pitch of 0.114 um.
 

@@ -425,7 +425,7 @@ sign-off's own extraction of that database, one corner a session:
 The abstract has 1,943 pins, its supply pins on M9, and one obstruction over the whole outline on every
 layer from M1 to M9, so nothing of the parent routes M1 to M4 over the monitor.
 
-We then timed the block from its Liberty model in OpenSTA, in a top that holds one instance, against the
+The block was then timed from its Liberty model in OpenSTA, in a top that holds one instance, against the
 block's own ``func`` SDC. That SDC counts port delays from a register's clock pin (``-reference_pin``),
 which the model does not have, so for this check each delay was moved to the clock port by the domain's
 mean arrival of the corner (402.3 ps at SS, 238.0 ps at FF, from the sign-off run), and the driving cell,

@@ -1,7 +1,7 @@
 Second placement
 ================
 
-We ran ``make ci-flow`` again on the RTL of the working tree after its next changes, with the flow of the
+This run is ``make ci-flow`` again on the RTL of the working tree after its next changes, with the flow of the
 first placement and the constraints that the early sign-off accepted. As before, the run stops after
 timing-driven global placement, with no timing repair and with ideal clocks, and SRAM timing rests on
 typical-only views.
