@@ -203,3 +203,18 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - 69,607
      - 78,058
      - 53.99% at floorplan start, 57.2% routed
+   * - Release 1.0, ECO round (the release)
+     - ECO round, views and the whole sign-off with ``--record`` on the ECO database: SIGNOFF OPEN, 25 passed
+     - as the row above (the same databases through the final one)
+     - as the row above
+     - -29.5 after the ECO (ECO's own estimate +0.2)
+     - -0.214
+     - -16.5 (FF), -4.8 (TT), +9.5 (SS)
+     - 3,712
+     - 134.4 (sign-off), 150.1 (flow)
+     - as the row above
+     - 0 router markers, 0 judged deck markers
+     - die 41,528, cells 11,683
+     - 69,607
+     - 78,254 logic cells
+     - 53.99% at floorplan start

@@ -12,30 +12,33 @@ hardened flat in ASAP7 with OpenROAD-flow-scripts.
 
 ![routed layout](runs/brunnera_sb_routed.png)
 
-The block is **not signed off**. The RTL is frozen at commit 72ae4dc. The
-die outline is 222.588 x 186.570 um (41,528 um2), within the locked goal.
-Release 1.0 (run record `runs/release_1_0.rst`) took the frozen RTL from a
-clean clone to a routed GDS with the closure flow, and the whole sign-off run
-judged the routed database before the ECO: 23 checks pass, and setup and hold
-(-59.1 ps and -2.6 ps), slew at the scan-enable tree's leaves and two port
-registers outside their clock window stay open. `signoff/pending` lists each
-miss with its figure.
+The block is **not signed off**. Release 1.0 (tag `v1.0`, run record
+`runs/release_1_0.rst`) took the frozen RTL (commit 72ae4dc) from a clean
+clone through every stage to GDS, the ECO round, the hand-off views, the
+whole sign-off run with `--record` and the seven own checks, with the flow of
+commit d9caf39. The verdict is **SIGNOFF OPEN**: 25 checks pass, and three
+classes stay open, each in `signoff/pending` with its figure: setup -29.5 ps
+at SS on 12 endpoints and hold -16.5 ps at FF on 15 scan hops; slew over the
+limit on 188 pins; four port registers of one entry up to 77 ps from their
+clock's mean (limit 55.6 ps). The die outline is 222.588 x 186.570 um
+(41,528 um2), within the locked goal.
 
 The test command is `make ci` (run by `.ci/run`).
 
 ## Targets and results
 
-Routed figures come from the release run (flow of commit a07011e for the
-ECO, unchanged from 1e10c81 through the final database) and its whole
-sign-off run on the routed database before the ECO; the other rows come
-from CI and the first full pass, as named. Timing through the SRAMs rests on
-their typical-only views and is an estimate.
+Routed figures come from the release run: its routed database (flow of
+d9caf39, the same databases bit for bit as those of 1e10c81 through the final
+one) and the whole sign-off run with `--record` on its ECO database; the
+column "before the ECO" comes from the whole sign-off run on the routed
+database. The other rows come from CI and the release run, as named. Timing
+through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | accept rate | at most 1000 cycles per kline | 1000 | signoff `bench`, workload, release run |
 | drain rate, tags hitting | at most 2000 cycles per kline | 2000 | signoff `bench`, workload, release run |
-| bench runs | all pass | 16 of 16, 5.9 s of simulation | signoff `bench`, release run |
+| bench runs | all pass | 16 of 16 | signoff `bench`, release run |
 | coverage | 90% of lines and branches | 100% and 99.7% | signoff `coverage`, release run |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | signoff `mutants`, release run |
 | core clock at SS after global placement | worst setup slack no worse than -56 ps | +9.3 ps | CI of the release commit, on a clean clone |
@@ -48,23 +51,24 @@ their typical-only views and is an estimate.
 | scan | chains within one domain, at most 1,000 flops | 19 chains of 603 to 822 on `clk_core` cut from whole clock leaves, one of 76 on `clk_reg`; 12,084 of 13,461 hops inside one leaf | release run, floorplan check in CI |
 | port registers | within 30 um of their pins (specification, port registers) | 1,695, farthest 27.9 um; 200 ports have none of their own | floorplan check, release run |
 | global routing | no overflow | 0 overflow after 11 extra iterations, 1,108,115 um | release run |
-| detailed routing | no marker | 0 markers after 7 iterations, 944,429 um, 945,965 vias | release run, signoff `routing` |
-| setup at SS, TT, FF | not negative | -59.1 ps (124 endpoints), +121.3, +179.9 ps (func); +143.1 ps at SS in shift | signoff `slack` (open) |
-| hold at SS, TT, FF | not negative | +20.0, +10.1, -2.6 ps (one scan hop, both modes) | signoff `slack` (open) |
-| output setup at SS | not negative | passes; the `eng_data` registers sit at their pins | signoff `slack` |
-| slew and capacitance | Liberty's limits | slew over 320 ps on 834 pins at SS (worst 421 ps), mostly scan enable pins; capacitance passes | signoff `electrical` (open) |
-| clock pin slew at TT | at most 60 ps | 48.5 ps | signoff `clocks` |
-| port registers from the clock mean | 5% of the period (55.6 ps) | 66.4 ps at SS on 2 of 2,714 | signoff `clocks` (open) |
-| `clk_core` skew at SS | aim of 60 ps (closure issue) | 123.0 ps | signoff `clocks` |
+| detailed routing | no marker | 0 after the ECO's route (7 iterations), 944,972 um, 947,920 vias | release run, signoff `routing` |
+| setup at SS, TT, FF | not negative | **-29.5 ps** (12 endpoints), +120.7, +180.2 ps (func); +142.1 ps at SS in shift; before the ECO -59.1 ps (124) | signoff `slack` (open) |
+| hold at SS, TT, FF | not negative | +9.5, **-4.8** (2), **-16.5 ps** (15 scan hops, both modes); before the ECO -2.6 ps (1) | signoff `slack` (open) |
+| output setup at SS | not negative | +42.9 ps; the `eng_data` registers sit at their pins | signoff `slack` |
+| slew and capacitance | Liberty's limits | slew over 320 ps on **188 pins** at SS (worst 428 ps; 834 before the ECO); capacitance passes | signoff `electrical` (open) |
+| clock pin slew at TT | at most 60 ps | 47.5 ps | signoff `clocks` |
+| port registers from the clock mean | 5% of the period (55.6 ps) | **77.0 ps** at SS on 4 of 2,714 (entry 2); 66.4 ps on 2 before the ECO | signoff `clocks` (open) |
+| `clk_core` skew at SS | aim of 60 ps (closure issue) | 134.4 ps (123.0 before the ECO) | signoff `clocks` |
 | static IR drop | at most 3% per rail | 1.62% VDD, 1.46% VSS | signoff `ir` |
 | DRC | no class beyond a stock block's | 0 judged markers | signoff `drc` |
-| LVS, placement, grid, macros, routing, power, gatesim, equivalence, crossings, rtl, structure, design, corners, parasitics, constraints | pass | pass | signoff, release run |
-| power on the workload | | 118.8 mW (105.7 mW of it the SRAM and monitor figures, an estimate) | signoff `power` |
+| LVS, placement, grid, macros, routing, power, gatesim, equivalence, crossings, rtl, structure, design, corners, parasitics, constraints, sdc, exceptions, goals | pass | pass | signoff, release run |
+| power on the workload | | 118.8 mW (most of it the SRAM and monitor figures, an estimate) | signoff `power`, release run |
 | drop at the monitor's supply pins | at most 1% | 0.10% VDD, 0.09% VSS | `scripts/check_monitor_ir.py`, release run |
 | droop path | at most 400 ps | 37.9 ps at SS, extracted | `scripts/check_droop_delay.tcl` and signoff `slack`, release run |
-| SLVT share | at most 35% of cells | 11.8% of 78,058 | `scripts/check_vt_share.py`, release run |
-| monitor keep-out | 3 um, no M1 to M4 wires over it | clean (79,786 routed nets) | `scripts/check_monitor_keepout.py`, release run |
+| SLVT share | at most 35% of cells | 11.8% of 78,254 | `scripts/check_vt_share.py`, release run |
+| monitor keep-out | 3 um, no M1 to M4 wires over it | clean (79,982 routed nets) | `scripts/check_monitor_keepout.py`, release run |
 | scan shift, reset to known outputs | every chain, no unknown control output | 20 chains shift, control outputs known | `scripts/scan_shift.py`, `scripts/reset_x.py`, release run |
+| Liberty model against its SDC | port arcs meet | SS +46.2 / +28.7 ps, FF +198.7 / +13.1 ps (max / min) | OpenSTA on the views, release run record |
 
 ![static drop on VDD](runs/brunnera_sb_drop_vdd.png)
 
@@ -77,17 +81,35 @@ Closed: the specification and interface, both protocol models, the RTL and
 its bench (coverage and mutants), the constraints of both modes, scan with
 chains cut from whole clock leaves, port registers at their pins, the power
 grid (no deck marker, 1.6% drop), global and detailed routing without
-markers, the GDS, output timing of the east edge, and the checks above that
-pass. Open, each in `signoff/pending` with its figure: setup and hold on the
-routed block, which the ECO round repairs on sign-off's parasitics; slew at
-the leaves of the scan-enable tree, which is built at placement without a
-fanout bound; two address registers of the entry table whose gated clock
-branches arrive 66 ps after the domain's mean; and the `clk_core` skew of
-123 ps against the aim of 60 ps. The release run's ECO round, its views and
-its whole sign-off run on the ECO database were not reached within the session,
-and `runs/signoff.csv` still holds the first full pass, so no release is tagged.
-The hand-off views were built from the routed database before the ECO to check
-the view scripts; their sizes are in the run record.
+markers, the GDS, output timing of the east edge, the hand-off views and
+integration reports, and the checks above that pass.
+
+Open, each in `signoff/pending` with its figure:
+- setup (-29.5 ps, 12 endpoints) and hold (-16.5 ps at FF, 15 scan hops in
+  the entry table). The single ECO round repaired on estimates of the clock
+  nets it changed and then routed every net afresh, so its own figures
+  (+0.2 ps, +10.0 ps) did not hold. A second round on sign-off's parasitics
+  of the ECO database, with the clock wires kept, is the next step;
+- slew on 188 pins: scan enable pins on the parts that the ECO split at 40
+  loads, and two far loads of `test_mode`. The scan enable tree is built at
+  placement without a fanout bound;
+- four address registers of entry 2, 77 ps after the `clk_core` mean, and
+  the `clk_core` skew of 134 ps against the aim of 60 ps: the entry table's
+  gated branches arrive late, and the structural fix (the 48 entry gates fed
+  from earlier taps at the tree stage) is not made.
+
+## Release 1.0
+
+Tag `v1.0`. Delivered, built by `make views` and never committed: the GDS
+(SRAMs and monitor as empty cells), the abstract LEF (supply pins on M9, an
+obstruction on M1 to M9 over the whole outline), Liberty models at SS, TT and
+FF for `func`, the netlist with and without supply connections, the SPEF of
+each corner from sign-off's extraction, the SDC of both modes, the monitor's
+views, and the integration reports (`build/flow/view_reports`; summaries in
+`runs/release_1_0_reports.txt`). The file list with sizes and the checks run
+on the views are in the run record; what the parent must provide is in
+`doc/integration.rst`. Open: the three sign-off classes above; the block is
+not signed off and `signoff run --release` was not run.
 
 ## Layout of the repository
 
@@ -119,7 +141,8 @@ is the one used.
 | `make ci` | the test command: synthesis, floorplan and global placement with the floorplan check and the early sign-off, beside signoff's lock, design, bench, coverage and mutant checks, and the reference model's tests |
 | `make place` | the flow through global placement |
 | `make final` | the flow to the routed database and GDS |
-| `make views` | the ECO round on the routed database and the hand-off views (GDS, LEF, Liberty of each corner, netlists, SPEF, SDC, the monitor's views) |
+| `make views` | the ECO round on the routed database and the hand-off views (GDS, LEF, Liberty of each corner, netlists, SPEF, SDC, the monitor's views), then the integration timing reports of each mode and corner |
+| `make report-excerpt`, `make route-image` | the committed summaries of the integration reports and the committed picture of the routed block |
 | `make drop-map` | the drop maps of both rails from the whole sign-off run's static analysis (`runs/`) |
 | `make signoff` | everything above, then the whole sign-off run and the project's own checks (hours) |
 | `make own-checks`, `make own-check-faults` | the project's own checks on the latest database, and each check on its planted fault |
