@@ -579,3 +579,7 @@ Not checked
   round's rules (split at about 20 loads, port nets split by place, clock wires kept) are untried.
 - Whether the entry-2 registers left the window through the moved gates or through the clock nets' new
   routes was not separated.
+- CI of the release commit read -46.0 ps at SS after global placement (target: no worse than -56 ps),
+  where CI of 3d82e18, whose inputs to placement are the same, read +9.3 ps on four threads. The
+  release run's own placement (eight threads) matched the first attempt bit for bit; why the two CI
+  placements differ was not traced.

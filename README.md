@@ -30,7 +30,7 @@ The test command is `make ci` (run by `.ci/run`).
 Routed figures come from the release run: its routed database (flow of
 d9caf39, the same databases bit for bit as those of 1e10c81 through the final
 one) and the whole sign-off run with `--record` on its ECO database; the
-column "before the ECO" comes from the whole sign-off run on the routed
+figures marked "before the ECO" come from the whole sign-off run on the routed
 database. The other rows come from CI and the release run, as named. Timing
 through the SRAMs rests on their typical-only views and is an estimate.
 
@@ -41,7 +41,7 @@ through the SRAMs rests on their typical-only views and is an estimate.
 | bench runs | all pass | 16 of 16 | signoff `bench`, release run |
 | coverage | 90% of lines and branches | 100% and 99.7% | signoff `coverage`, release run |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | signoff `mutants`, release run |
-| core clock at SS after global placement | worst setup slack no worse than -56 ps | +9.3 ps | CI of the release commit, on a clean clone |
+| core clock at SS after global placement | worst setup slack no worse than -56 ps | -46.0 ps (21 endpoints); CI of 3d82e18, with the same placement inputs, read +9.3 ps, and the cause of the difference was not traced | CI of the release commit d9caf39, on a clean clone |
 | early sign-off of constraints and taps | pass | pass (placement, exceptions, sdc, constrained) | signoff `--early`, CI |
 | utilization at floorplan | 54% | 53.99% | CI |
 | aspect | 1:1 to 1.5:1 | 1.19 (222.588 x 186.570 um) | CI |
