@@ -118,14 +118,20 @@ final: route
 	  $(COMMON_INPUTS) flow/report_routed.tcl $(REPORT_SCRIPTS))
 
 # ECO
-# One round on the routed database with sign-off's own parasitics of it, taken with --only parasitics. It
-# repairs what is left of setup and hold, routes the touched nets again and writes its database in place of
-# the fill step's output of the variant eco, so the flow's final report and GDS steps run on it. With
-# nothing to repair the database passes through unchanged.
+# The first round works on the routed database with sign-off's own parasitics of it, taken with --only
+# parasitics. It repairs what is left of setup, hold, slew and the port window, routes again and writes its
+# database in place of the fill step's output of the variant eco, so the flow's final report and GDS steps run
+# on it. With nothing to repair the database passes through unchanged.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/eco
-ECO_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/eco
 ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
 ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco
+# The second round (flow/eco_round2.tcl) reads the first round's database with sign-off's parasitics of it and
+# writes variant eco2, the database that the views and the whole sign-off judge. It keeps the wires of the
+# clock nets that it does not change.
+ECO2_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/eco2
+ECO2_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/eco2
+ECO2_PARASITICS = $(FLOW_WORK)/eco2_parasitics
+ECO2_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco2
 
 .PHONY: eco views report-excerpt route-image drop-map signoff
 
@@ -136,6 +142,13 @@ eco: final
 	$(call step,7_eco,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_SOURCE=$(CURDIR)/$(RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) && $(ECO_ORFS) do-6_report do-gds,\
 	  $(ECO_RESULTS)/6_final.gds,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/report.json $(COMMON_INPUTS) flow/eco.tcl)
+	$(call step,7_eco2_parasitics,rm -rf $(ECO2_PARASITICS) && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml \
+	  --only parasitics -D flow=$(FLOW_WORK) -D variant=eco -j $(FLOW_THREADS) --out $(ECO2_PARASITICS),\
+	  $(ECO2_PARASITICS)/report.json,$(ECO_RESULTS)/6_final.odb signoff/brunnera_sb.toml)
+	$(call step,7_eco2,$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_round2.tcl RUN_LOG_NAME_STEM=7_eco2 \
+	  ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO2_PARASITICS) && $(ECO2_ORFS) do-6_report do-gds,\
+	  $(ECO2_RESULTS)/6_final.gds,$(ECO_RESULTS)/6_final.odb $(ECO2_PARASITICS)/report.json $(COMMON_INPUTS) flow/eco.tcl \
+	  flow/eco_round2.tcl)
 
 # HAND-OFF VIEWS
 # Each Liberty view and its parasitics come from a session with that corner alone, and so does each integration
@@ -143,13 +156,13 @@ eco: final
 VIEWS = $(FLOW_WORK)/views
 VIEW_EXTRACTION = $(FLOW_WORK)/views_extraction
 VIEW_REPORTS = $(FLOW_WORK)/view_reports
-VIEW_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+VIEW_RUN = $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) \
   VIEW_EXTRACTION=$(CURDIR)/$(VIEW_EXTRACTION) VIEW_REPORTS=$(CURDIR)/$(VIEW_REPORTS)
 
 views: eco
-	$(call step,8_views,rm -rf $(VIEWS) && mkdir -p $(VIEWS) && cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/brunnera_sb.gds \
+	$(call step,8_views,rm -rf $(VIEWS) && mkdir -p $(VIEWS) && cp $(ECO2_RESULTS)/6_final.gds $(VIEWS)/brunnera_sb.gds \
 	  && cp $(MONITOR_VIEWS) $(MONITOR_TYPICAL_LIB) views/monitor/thermal_droop_monitor.v $(VIEWS)/ \
-	  && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=eco \
+	  && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=eco2 \
 	  -j $(FLOW_THREADS) --out $(VIEW_EXTRACTION) \
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_abstract VIEW=abstract \
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_func VIEW=sdc VIEW_MODE=func \
@@ -157,7 +170,7 @@ views: eco
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_slow VIEW=liberty CORNERS=slow \
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_typical VIEW=liberty CORNERS=typical \
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_fast VIEW=liberty CORNERS=fast,\
-	  $(VIEWS)/brunnera_sb_fast.lib,$(ECO_RESULTS)/6_final.gds $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl)
+	  $(VIEWS)/brunnera_sb_fast.lib,$(ECO2_RESULTS)/6_final.gds $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl)
 	$(call step,8_view_reports,rm -rf $(VIEW_REPORTS) \
 	  $(foreach mode,func shift,$(foreach corner,slow typical fast,\
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_reports_$(mode)_$(corner) VIEW=reports VIEW_MODE=$(mode) CORNERS=$(corner))),\
@@ -170,9 +183,9 @@ report-excerpt:
 
 # The committed picture of the routed block is scaled down to 16 colours to keep it small.
 route-image: eco
-	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_image.tcl RUN_LOG_NAME_STEM=6_routed_image \
+	QT_QPA_PLATFORM=offscreen $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_image.tcl RUN_LOG_NAME_STEM=6_routed_image \
 	  OR_ARGS=-gui
-	convert $(ECO_REPORTS)/6_routed_layout.png -resize 600x -colors 16 \
+	convert $(ECO2_REPORTS)/6_routed_layout.png -resize 600x -colors 16 \
 	  runs/brunnera_sb_routed.png
 
 # The committed drop maps are drawn from the whole sign-off run's static analysis.
@@ -183,14 +196,16 @@ drop-map:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO and the views, then the whole sign-off run and the
 # project's own checks on the ECO database.
+# The judged database is the second ECO round's (variant eco2); the configuration's own default, eco, stays as it
+# was, since the first round's extraction step hashes the configuration and would run both rounds again.
 # The own checks run even when sign-off fails, and the target fails if either does. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
 signoff: views
-	$(SIGNOFF) -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); signoff_status=$$?; \
-	$(MAKE) --no-print-directory own-checks FLOW_WORK=$(FLOW_WORK) ROUTED_DB=$(ECO_RESULTS)/6_final.odb \
-	  LATEST_DB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef; checks_status=$$?; \
+	$(SIGNOFF) -D flow=$(FLOW_WORK) -D variant=eco2 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); signoff_status=$$?; \
+	$(MAKE) --no-print-directory own-checks FLOW_WORK=$(FLOW_WORK) ROUTED_DB=$(ECO2_RESULTS)/6_final.odb \
+	  LATEST_DB=$(ECO2_RESULTS)/6_final.odb CHECK_SPEF=$(ECO2_RESULTS)/6_final.spef; checks_status=$$?; \
 	[ $$signoff_status -eq 0 ] && [ $$checks_status -eq 0 ]
 
 # CI
