@@ -125,13 +125,25 @@ final: route
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/eco
 ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
 ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco
-# The second round (flow/eco_round2.tcl) reads the first round's database with sign-off's parasitics of it and
-# writes variant eco2, the database that the views and the whole sign-off judge. It keeps the wires of the
-# clock nets that it does not change.
-ECO2_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/eco2
-ECO2_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/eco2
-ECO2_PARASITICS = $(FLOW_WORK)/eco2_parasitics
-ECO2_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco2
+# Each later round (flow/eco_round2.tcl) reads the round before it with sign-off's parasitics of that database,
+# keeps the wires of the clock nets that it does not change, and writes its own variant. The last round's
+# variant, FINAL_VARIANT, is the database that the views, the whole sign-off and the own checks judge.
+# $(1) the round's variant, $(2) the variant that it reads.
+define eco_later_round
+	$(call step,7_$(1)_parasitics,rm -rf $(FLOW_WORK)/$(1)_parasitics && taskset -c $(FLOW_CPUS) signoff run \
+	  signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(2) -j $(FLOW_THREADS) \
+	  --out $(FLOW_WORK)/$(1)_parasitics,$(FLOW_WORK)/$(1)_parasitics/report.json,\
+	  $(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.odb signoff/brunnera_sb.toml)
+	$(call step,7_$(1),$(STAGE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round2.tcl \
+	  RUN_LOG_NAME_STEM=7_$(1) ECO_SOURCE=$(CURDIR)/$(FLOW_WORK)/results/asap7/brunnera_sb/$(2) \
+	  ECO_PARASITICS=$(CURDIR)/$(FLOW_WORK)/$(1)_parasitics && $(STAGE_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds,\
+	  $(FLOW_WORK)/results/asap7/brunnera_sb/$(1)/6_final.gds,$(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.odb \
+	  $(FLOW_WORK)/$(1)_parasitics/report.json $(COMMON_INPUTS) flow/eco.tcl flow/eco_round2.tcl)
+endef
+FINAL_VARIANT = eco3
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/$(FINAL_VARIANT)
+FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/$(FINAL_VARIANT)
+FINAL_ORFS = $(STAGE_ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
 
 .PHONY: eco views report-excerpt route-image drop-map signoff
 
@@ -142,13 +154,8 @@ eco: final
 	$(call step,7_eco,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_SOURCE=$(CURDIR)/$(RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) && $(ECO_ORFS) do-6_report do-gds,\
 	  $(ECO_RESULTS)/6_final.gds,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/report.json $(COMMON_INPUTS) flow/eco.tcl)
-	$(call step,7_eco2_parasitics,rm -rf $(ECO2_PARASITICS) && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml \
-	  --only parasitics -D flow=$(FLOW_WORK) -D variant=eco -j $(FLOW_THREADS) --out $(ECO2_PARASITICS),\
-	  $(ECO2_PARASITICS)/report.json,$(ECO_RESULTS)/6_final.odb signoff/brunnera_sb.toml)
-	$(call step,7_eco2,$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_round2.tcl RUN_LOG_NAME_STEM=7_eco2 \
-	  ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO2_PARASITICS) && $(ECO2_ORFS) do-6_report do-gds,\
-	  $(ECO2_RESULTS)/6_final.gds,$(ECO_RESULTS)/6_final.odb $(ECO2_PARASITICS)/report.json $(COMMON_INPUTS) flow/eco.tcl \
-	  flow/eco_round2.tcl)
+	$(call eco_later_round,eco2,eco)
+	$(call eco_later_round,eco3,eco2)
 
 # HAND-OFF VIEWS
 # Each Liberty view and its parasitics come from a session with that corner alone, and so does each integration
@@ -156,13 +163,13 @@ eco: final
 VIEWS = $(FLOW_WORK)/views
 VIEW_EXTRACTION = $(FLOW_WORK)/views_extraction
 VIEW_REPORTS = $(FLOW_WORK)/view_reports
-VIEW_RUN = $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+VIEW_RUN = $(FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) \
   VIEW_EXTRACTION=$(CURDIR)/$(VIEW_EXTRACTION) VIEW_REPORTS=$(CURDIR)/$(VIEW_REPORTS)
 
 views: eco
-	$(call step,8_views,rm -rf $(VIEWS) && mkdir -p $(VIEWS) && cp $(ECO2_RESULTS)/6_final.gds $(VIEWS)/brunnera_sb.gds \
+	$(call step,8_views,rm -rf $(VIEWS) && mkdir -p $(VIEWS) && cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/brunnera_sb.gds \
 	  && cp $(MONITOR_VIEWS) $(MONITOR_TYPICAL_LIB) views/monitor/thermal_droop_monitor.v $(VIEWS)/ \
-	  && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=eco2 \
+	  && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(FINAL_VARIANT) \
 	  -j $(FLOW_THREADS) --out $(VIEW_EXTRACTION) \
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_abstract VIEW=abstract \
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_func VIEW=sdc VIEW_MODE=func \
@@ -170,7 +177,7 @@ views: eco
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_slow VIEW=liberty CORNERS=slow \
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_typical VIEW=liberty CORNERS=typical \
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_views_fast VIEW=liberty CORNERS=fast,\
-	  $(VIEWS)/brunnera_sb_fast.lib,$(ECO2_RESULTS)/6_final.gds $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl)
+	  $(VIEWS)/brunnera_sb_fast.lib,$(FINAL_RESULTS)/6_final.gds $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl)
 	$(call step,8_view_reports,rm -rf $(VIEW_REPORTS) \
 	  $(foreach mode,func shift,$(foreach corner,slow typical fast,\
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_reports_$(mode)_$(corner) VIEW=reports VIEW_MODE=$(mode) CORNERS=$(corner))),\
@@ -183,9 +190,9 @@ report-excerpt:
 
 # The committed picture of the routed block is scaled down to 16 colours to keep it small.
 route-image: eco
-	QT_QPA_PLATFORM=offscreen $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_image.tcl RUN_LOG_NAME_STEM=6_routed_image \
+	QT_QPA_PLATFORM=offscreen $(FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_image.tcl RUN_LOG_NAME_STEM=6_routed_image \
 	  OR_ARGS=-gui
-	convert $(ECO2_REPORTS)/6_routed_layout.png -resize 600x -colors 16 \
+	convert $(FINAL_REPORTS)/6_routed_layout.png -resize 600x -colors 16 \
 	  runs/brunnera_sb_routed.png
 
 # The committed drop maps are drawn from the whole sign-off run's static analysis.
@@ -196,16 +203,16 @@ drop-map:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO and the views, then the whole sign-off run and the
 # project's own checks on the ECO database.
-# The judged database is the second ECO round's (variant eco2); the configuration's own default, eco, stays as it
-# was, since the first round's extraction step hashes the configuration and would run both rounds again.
+# The judged database is the last ECO round's (FINAL_VARIANT); the configuration's own default, eco, stays as
+# it was, since every round's extraction step hashes the configuration and would run all rounds again.
 # The own checks run even when sign-off fails, and the target fails if either does. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
 signoff: views
-	$(SIGNOFF) -D flow=$(FLOW_WORK) -D variant=eco2 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); signoff_status=$$?; \
-	$(MAKE) --no-print-directory own-checks FLOW_WORK=$(FLOW_WORK) ROUTED_DB=$(ECO2_RESULTS)/6_final.odb \
-	  LATEST_DB=$(ECO2_RESULTS)/6_final.odb CHECK_SPEF=$(ECO2_RESULTS)/6_final.spef; checks_status=$$?; \
+	$(SIGNOFF) -D flow=$(FLOW_WORK) -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); signoff_status=$$?; \
+	$(MAKE) --no-print-directory own-checks FLOW_WORK=$(FLOW_WORK) ROUTED_DB=$(FINAL_RESULTS)/6_final.odb \
+	  LATEST_DB=$(FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef; checks_status=$$?; \
 	[ $$signoff_status -eq 0 ] && [ $$checks_status -eq 0 ]
 
 # CI
