@@ -218,3 +218,33 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - 69,607
      - 78,254 logic cells
      - 53.99% at floorplan start
+   * - Release 1.1: ECO rounds two and three, second round
+     - second ECO round, views and the whole sign-off on its database: SIGNOFF FAIL (stale clocks row), 25 passed
+     - as release 1.0
+     - as release 1.0
+     - -11.4 after the round (its own estimate +10.0)
+     - -0.032
+     - +0.8 (FF), +9.9 (TT), +22.1 (SS)
+     - 3,809
+     - 131.5 (sign-off)
+     - as release 1.0
+     - 0 router markers, 0 judged deck markers
+     - die 41,528, cells 11,723
+     - 69,607
+     - 78,475 logic cells
+     - 53.99% at floorplan start
+   * - Release 1.1: ECO rounds two and three, third round (the release)
+     - third ECO round, views and the whole sign-off with ``--record``: SIGNOFF FAIL on two stale pending rows, 25 passed; open electrical only
+     - as release 1.0
+     - as release 1.0
+     - +0.2 after the round (its own estimate +11.0)
+     - 0.000
+     - +9.2 (FF), +16.8 (TT), +28.3 (SS)
+     - 3,826
+     - 131.9 (sign-off)
+     - as release 1.0
+     - 0 router markers, 0 judged deck markers
+     - die 41,528, cells 11,743
+     - 69,607
+     - 78,560 logic cells
+     - 53.99% at floorplan start

@@ -12,26 +12,28 @@ hardened flat in ASAP7 with OpenROAD-flow-scripts.
 
 ![routed layout](runs/brunnera_sb_routed.png)
 
-The block is **not signed off**. Release 1.0 (tag `v1.0`, run record
-`runs/release_1_0.rst`) took the frozen RTL (commit 72ae4dc) from a clean
-clone through every stage to GDS, the ECO round, the hand-off views, the
-whole sign-off run with `--record` and the seven own checks, with the flow of
-commit d9caf39. The verdict is **SIGNOFF OPEN**: 25 checks pass, and three
-classes stay open, each in `signoff/pending` with its figure: setup -29.5 ps
-at SS on 12 endpoints and hold -16.5 ps at FF on 15 scan hops; slew over the
-limit on 188 pins; four port registers of one entry up to 77 ps from their
-clock's mean (limit 55.6 ps). The die outline is 222.588 x 186.570 um
+The block is **not signed off**. Release 1.1 (tag `v1.1`, run record
+`runs/release_1_1.rst`) added two ECO rounds (commits 665f1a7 and bcff810)
+on top of release 1.0's databases (tag `v1.0`, record `runs/release_1_0.rst`,
+frozen RTL of commit 72ae4dc), each on sign-off's parasitics of the round
+before, keeping the clock nets' wires. The whole sign-off run with `--record`
+on the third round's database (flow of bcff810) gave **SIGNOFF FAIL**: 25
+checks pass; setup and hold now pass at every corner in both modes and every
+clock check passes, so `slack` and `clocks` failed only on their stale pending
+rows, removed after the run; one class stays open in `signoff/pending`: slew
+over the limit on 12 pins at SS and 60 at FF (worst 343 ps against 320 ps),
+scan enable pins of one leaf. The die outline is 222.588 x 186.570 um
 (41,528 um2), within the locked goal.
 
 The test command is `make ci` (run by `.ci/run`).
 
 ## Targets and results
 
-Routed figures come from the release run: its routed database (flow of
-d9caf39, the same databases bit for bit as those of 1e10c81 through the final
-one) and the whole sign-off run with `--record` on its ECO database; the
-figures marked "before the ECO" come from the whole sign-off run on the routed
-database. The other rows come from CI and the release run, as named. Timing
+Routed figures come from the release 1.1 run: release 1.0's routed database
+and first ECO round (flow of d9caf39), the second and third ECO rounds (flow of
+bcff810) and the whole sign-off run with `--record` on the third round's
+database; the figures marked "before the ECO" come from release 1.0's whole
+sign-off run on the routed database. The other rows come from CI and the release run, as named. Timing
 through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
@@ -41,7 +43,7 @@ through the SRAMs rests on their typical-only views and is an estimate.
 | bench runs | all pass | 16 of 16 | signoff `bench`, release run |
 | coverage | 90% of lines and branches | 100% and 99.7% | signoff `coverage`, release run |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | signoff `mutants`, release run |
-| core clock at SS after global placement | worst setup slack no worse than -56 ps | -46.0 ps (21 endpoints); CI of 3d82e18, with the same placement inputs, read +9.3 ps, and the cause of the difference was not traced | CI of the release commit d9caf39, on a clean clone |
+| core clock at SS after global placement | worst setup slack no worse than -56 ps | +9.3 ps pinned to three cores (CI of bcff810, cores 12-14); -46.0 ps pinned to four or eight cores (CI of d9caf39, release run): the placement database depends on the cores a run is pinned to (record of release 1.1) | CI, clean clones |
 | early sign-off of constraints and taps | pass | pass (placement, exceptions, sdc, constrained) | signoff `--early`, CI |
 | utilization at floorplan | 54% | 53.99% | CI |
 | aspect | 1:1 to 1.5:1 | 1.19 (222.588 x 186.570 um) | CI |
@@ -51,14 +53,14 @@ through the SRAMs rests on their typical-only views and is an estimate.
 | scan | chains within one domain, at most 1,000 flops | 19 chains of 603 to 822 on `clk_core` cut from whole clock leaves, one of 76 on `clk_reg`; 12,084 of 13,461 hops inside one leaf | release run, floorplan check in CI |
 | port registers | within 30 um of their pins (specification, port registers) | 1,695, farthest 27.9 um; 200 ports have none of their own | floorplan check, release run |
 | global routing | no overflow | 0 overflow after 11 extra iterations, 1,108,115 um | release run |
-| detailed routing | no marker | 0 after the ECO's route (7 iterations), 944,972 um, 947,920 vias | release run, signoff `routing` |
-| setup at SS, TT, FF | not negative | **-29.5 ps** (12 endpoints), +120.7, +180.2 ps (func); +142.1 ps at SS in shift; before the ECO -59.1 ps (124) | signoff `slack` (open) |
-| hold at SS, TT, FF | not negative | +9.5, **-4.8** (2), **-16.5 ps** (15 scan hops, both modes); before the ECO -2.6 ps (1) | signoff `slack` (open) |
+| detailed routing | no marker | 0 after the third ECO round's route (9 iterations), 943,943 um, 918,425 vias | release 1.1 run, signoff `routing` |
+| setup at SS, TT, FF | not negative | +0.2, +121.4, +181.6 ps (func); +149.6 ps at SS in shift; -29.5 ps after the first round, -59.1 ps (124) before the ECO | signoff `slack` (passes; the run failed it on its stale pending row) |
+| hold at SS, TT, FF | not negative | +28.3, +16.8, +9.2 ps (both modes); -16.5 ps at FF after the first round, -2.6 ps before the ECO | signoff `slack` |
 | output setup at SS | not negative | +42.9 ps; the `eng_data` registers sit at their pins | signoff `slack` |
-| slew and capacitance | Liberty's limits | slew over 320 ps on **188 pins** at SS (worst 428 ps; 834 before the ECO); capacitance passes | signoff `electrical` (open) |
-| clock pin slew at TT | at most 60 ps | 47.5 ps | signoff `clocks` |
-| port registers from the clock mean | 5% of the period (55.6 ps) | **77.0 ps** at SS on 4 of 2,714 (entry 2); 66.4 ps on 2 before the ECO | signoff `clocks` (open) |
-| `clk_core` skew at SS | aim of 60 ps (closure issue) | 134.4 ps (123.0 before the ECO) | signoff `clocks` |
+| slew and capacitance | Liberty's limits | slew over 320 ps on **12 pins** at SS, 12 at TT, **60** at FF (worst 343 ps at FF; 188 at SS after the first round, 834 before the ECO); capacitance passes | signoff `electrical` (open) |
+| clock pin slew at TT | at most 60 ps | 48.3 ps | signoff `clocks` |
+| port registers from the clock mean | 5% of the period (55.6 ps) | 47.5 ps at SS; 77.0 ps after the first round, 66.4 ps before the ECO | signoff `clocks` (passes; the run failed it on its stale pending row) |
+| `clk_core` skew at SS | aim of 60 ps (closure issue) | 131.9 ps (123.0 before the ECO); the aim is not met | signoff `clocks` |
 | static IR drop | at most 3% per rail | 1.62% VDD, 1.46% VSS | signoff `ir` |
 | DRC | no class beyond a stock block's | 0 judged markers | signoff `drc` |
 | LVS, placement, grid, macros, routing, power, gatesim, equivalence, crossings, rtl, structure, design, corners, parasitics, constraints, sdc, exceptions, goals | pass | pass | signoff, release run |
@@ -75,28 +77,37 @@ through the SRAMs rests on their typical-only views and is an estimate.
 The drop map of VDD (scale 0 to 2.5%) comes from the release run's whole
 sign-off run (`make drop-map`).
 
+Rows that name "release run" without a number are release 1.0's figures; the
+seven own checks passed again on the third round's database in the release 1.1
+run, but their figures there were not read into this table. The layout picture
+and the drop maps are release 1.0's.
+
 ### Closed and open
 
 Closed: the specification and interface, both protocol models, the RTL and
 its bench (coverage and mutants), the constraints of both modes, scan with
-chains cut from whole clock leaves, port registers at their pins, the power
-grid (no deck marker, 1.6% drop), global and detailed routing without
-markers, the GDS, output timing of the east edge, the hand-off views and
-integration reports, and the checks above that pass.
+chains cut from whole clock leaves, port registers at their pins and in their
+clock window, the power grid (no deck marker, 1.6% drop), global and detailed
+routing without markers, the GDS, setup and hold at every corner in both
+modes, clock slew, the hand-off views and integration reports, and the checks
+above that pass.
 
-Open, each in `signoff/pending` with its figure:
-- setup (-29.5 ps, 12 endpoints) and hold (-16.5 ps at FF, 15 scan hops in
-  the entry table). The single ECO round repaired on estimates of the clock
-  nets it changed and then routed every net afresh, so its own figures
-  (+0.2 ps, +10.0 ps) did not hold. A second round on sign-off's parasitics
-  of the ECO database, with the clock wires kept, is the next step;
-- slew on 188 pins: scan enable pins on the parts that the ECO split at 40
-  loads, and two far loads of `test_mode`. The scan enable tree is built at
-  placement without a fanout bound;
-- four address registers of entry 2, 77 ps after the `clk_core` mean, and
-  the `clk_core` skew of 134 ps against the aim of 60 ps: the entry table's
-  gated branches arrive late, and the structural fix (the 48 entry gates fed
-  from earlier taps at the tree stage) is not made.
+Open, in `signoff/pending` with its figure:
+- slew on 12 pins at SS and 60 at FF (worst 343 ps): scan enable pins on a
+  leaf of the scan enable tree that no ECO round split, whose wire grew when
+  the third round routed the signal nets afresh. The tree is built at
+  placement without a fanout bound; a bound on the whole design there cost
+  190 ps at the tree stage (record of release 1.1), so the next step is to
+  build the scan enable tree by place at placement, as the ECO rounds split it.
+
+Not met and not a sign-off check: the `clk_core` skew aim of 60 ps (131.9 ps)
+and the hold cell aim of about 3,000 (3,826).
+
+## Release 1.1
+
+Tag `v1.1`. The hand-off files of release 1.0 (below), rebuilt by `make views`
+from the third ECO round's database (variant `eco3`). Open: slew, above; the
+block is not signed off and `signoff run --release` was not run.
 
 ## Release 1.0
 
@@ -108,8 +119,7 @@ each corner from sign-off's extraction, the SDC of both modes, the monitor's
 views, and the integration reports (`build/flow/view_reports`; summaries in
 `runs/release_1_0_reports.txt`). The file list with sizes and the checks run
 on the views are in the run record; what the parent must provide is in
-`doc/integration.rst`. Open: the three sign-off classes above; the block is
-not signed off and `signoff run --release` was not run.
+`doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -141,7 +151,7 @@ is the one used.
 | `make ci` | the test command: synthesis, floorplan and global placement with the floorplan check and the early sign-off, beside signoff's lock, design, bench, coverage and mutant checks, and the reference model's tests |
 | `make place` | the flow through global placement |
 | `make final` | the flow to the routed database and GDS |
-| `make views` | the ECO round on the routed database and the hand-off views (GDS, LEF, Liberty of each corner, netlists, SPEF, SDC, the monitor's views), then the integration timing reports of each mode and corner |
+| `make views` | the three ECO rounds on the routed database and the hand-off views (GDS, LEF, Liberty of each corner, netlists, SPEF, SDC, the monitor's views), then the integration timing reports of each mode and corner |
 | `make report-excerpt`, `make route-image` | the committed summaries of the integration reports and the committed picture of the routed block |
 | `make drop-map` | the drop maps of both rails from the whole sign-off run's static analysis (`runs/`) |
 | `make signoff` | everything above, then the whole sign-off run and the project's own checks (hours) |
