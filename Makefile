@@ -128,7 +128,8 @@ ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco
 # Each later round (flow/eco_round2.tcl) reads the round before it with sign-off's parasitics of that database,
 # keeps the wires of the clock nets that it does not change, and writes its own variant. The last round's
 # variant, FINAL_VARIANT, is the database that the views, the whole sign-off and the own checks judge.
-# $(1) the round's variant, $(2) the variant that it reads.
+# $(1) the round's variant, $(2) the variant that it reads, $(3) if given, the constraints that the round
+# judges by in place of the flow's.
 define eco_later_round
 	$(call step,7_$(1)_parasitics,rm -rf $(FLOW_WORK)/$(1)_parasitics && taskset -c $(FLOW_CPUS) signoff run \
 	  signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(2) -j $(FLOW_THREADS) \
@@ -136,11 +137,12 @@ define eco_later_round
 	  $(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.odb signoff/brunnera_sb.toml)
 	$(call step,7_$(1),$(STAGE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round2.tcl \
 	  RUN_LOG_NAME_STEM=7_$(1) ECO_SOURCE=$(CURDIR)/$(FLOW_WORK)/results/asap7/brunnera_sb/$(2) \
-	  ECO_PARASITICS=$(CURDIR)/$(FLOW_WORK)/$(1)_parasitics && $(STAGE_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds,\
+	  ECO_PARASITICS=$(CURDIR)/$(FLOW_WORK)/$(1)_parasitics $(if $(3),TREE_SDC_FILE=$(CURDIR)/$(3)) \
+	  && $(STAGE_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds,\
 	  $(FLOW_WORK)/results/asap7/brunnera_sb/$(1)/6_final.gds,$(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.odb \
-	  $(FLOW_WORK)/$(1)_parasitics/report.json $(COMMON_INPUTS) flow/eco.tcl flow/eco_round2.tcl)
+	  $(FLOW_WORK)/$(1)_parasitics/report.json $(COMMON_INPUTS) flow/eco.tcl flow/eco_round2.tcl $(3))
 endef
-FINAL_VARIANT = eco3
+FINAL_VARIANT = eco4
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_ORFS = $(STAGE_ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
@@ -156,6 +158,7 @@ eco: final
 	  $(ECO_RESULTS)/6_final.gds,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/report.json $(COMMON_INPUTS) flow/eco.tcl)
 	$(call eco_later_round,eco2,eco)
 	$(call eco_later_round,eco3,eco2)
+	$(call eco_later_round,eco4,eco3,constraints/eco_slew_margin.sdc)
 
 # HAND-OFF VIEWS
 # Each Liberty view and its parasitics come from a session with that corner alone, and so does each integration
