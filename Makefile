@@ -128,21 +128,24 @@ ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco
 # Each later round (flow/eco_round2.tcl) reads the round before it with sign-off's parasitics of that database,
 # keeps the wires of the clock nets that it does not change, and writes its own variant. The last round's
 # variant, FINAL_VARIANT, is the database that the views, the whole sign-off and the own checks judge.
+# The fourth and fifth rounds judge slew at 288 ps (constraints/eco_slew_margin.sdc); the fifth is the
+# electrical round (flow/eco_electrical.tcl), which mends slew only where the later rounds cannot and routes
+# only the nets that it changes.
 # $(1) the round's variant, $(2) the variant that it reads, $(3) if given, the constraints that the round
-# judges by in place of the flow's.
+# judges by in place of the flow's, $(4) if given, the round's script in place of flow/eco_round2.tcl.
 define eco_later_round
 	$(call step,7_$(1)_parasitics,rm -rf $(FLOW_WORK)/$(1)_parasitics && taskset -c $(FLOW_CPUS) signoff run \
 	  signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(2) -j $(FLOW_THREADS) \
 	  --out $(FLOW_WORK)/$(1)_parasitics,$(FLOW_WORK)/$(1)_parasitics/report.json,\
 	  $(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.odb signoff/brunnera_sb.toml)
-	$(call step,7_$(1),$(STAGE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_round2.tcl \
+	$(call step,7_$(1),$(STAGE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/$(or $(4),flow/eco_round2.tcl) \
 	  RUN_LOG_NAME_STEM=7_$(1) ECO_SOURCE=$(CURDIR)/$(FLOW_WORK)/results/asap7/brunnera_sb/$(2) \
 	  ECO_PARASITICS=$(CURDIR)/$(FLOW_WORK)/$(1)_parasitics $(if $(3),TREE_SDC_FILE=$(CURDIR)/$(3)) \
 	  && $(STAGE_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds,\
 	  $(FLOW_WORK)/results/asap7/brunnera_sb/$(1)/6_final.gds,$(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.odb \
-	  $(FLOW_WORK)/$(1)_parasitics/report.json $(COMMON_INPUTS) flow/eco.tcl flow/eco_round2.tcl $(3))
+	  $(FLOW_WORK)/$(1)_parasitics/report.json $(COMMON_INPUTS) flow/eco.tcl flow/eco_round2.tcl $(3) $(4))
 endef
-FINAL_VARIANT = eco4
+FINAL_VARIANT = eco5
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_ORFS = $(STAGE_ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
@@ -159,6 +162,7 @@ eco: final
 	$(call eco_later_round,eco2,eco)
 	$(call eco_later_round,eco3,eco2)
 	$(call eco_later_round,eco4,eco3,constraints/eco_slew_margin.sdc)
+	$(call eco_later_round,eco5,eco4,constraints/eco_slew_margin.sdc,flow/eco_electrical.tcl)
 
 # HAND-OFF VIEWS
 # Each Liberty view and its parasitics come from a session with that corner alone, and so does each integration
