@@ -190,10 +190,12 @@ views: eco
 	  && $(VIEW_RUN) RUN_LOG_NAME_STEM=8_reports_$(mode)_$(corner) VIEW=reports VIEW_MODE=$(mode) CORNERS=$(corner))),\
 	  $(VIEW_REPORTS)/shift_fast_summary.txt,$(VIEWS)/brunnera_sb_fast.lib $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl)
 
-# The committed excerpt of the integration reports: the six summaries that make views writes.
+# The committed excerpt of the integration reports: the six summaries that make views writes, for the release
+# named (runs/release_1_0_reports.txt holds release 1.0's).
+REPORT_EXCERPT ?= runs/release_1_2_reports.txt
 report-excerpt:
 	cat $(foreach mode,func shift,$(foreach corner,slow typical fast,$(VIEW_REPORTS)/$(mode)_$(corner)_summary.txt)) \
-	  > runs/release_1_0_reports.txt
+	  > $(REPORT_EXCERPT)
 
 # The committed picture of the routed block is scaled down to 16 colours to keep it small.
 route-image: eco

@@ -420,7 +420,7 @@ Hand-off files
 --------------
 
 ``make views`` builds the hand-off files into ``build/flow/views``. It runs
-the stages that they need, from synthesis through the three ECO rounds, and repeats
+the stages that they need, from synthesis through the five ECO rounds, and repeats
 only the stages whose inputs have changed. ``FLOW_CPUS`` and ``FLOW_THREADS``
 set the cores and threads of the flow (0-7 and 8 unless given)::
 
@@ -428,7 +428,7 @@ set the cores and threads of the flow (0-7 and 8 unless given)::
 
 The files are build outputs and are never committed. ``make signoff`` builds
 them as well, and then runs sign-off and the project's checks on the last ECO
-round's database (variant ``eco3``).
+round's database (variant ``eco5``).
 
 .. list-table::
    :header-rows: 1

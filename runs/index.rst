@@ -248,3 +248,48 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - 69,607
      - 78,560 logic cells
      - 53.99% at floorplan start
+   * - Release 1.2: ECO rounds four and five, fourth round
+     - fourth ECO round (slew judged at 288 ps), views and the whole sign-off with ``--record``: SIGNOFF OPEN, 27 passed; open electrical only (21 pins at FF, worst 333.0 ps)
+     - as release 1.0
+     - as release 1.0
+     - +2.3 after the round (its own estimate +10.7)
+     - 0.000
+     - +9.3 (FF), +16.6 (TT), +28.0 (SS)
+     - 3,829
+     - 132.4 (sign-off)
+     - as release 1.0
+     - 0 router markers, 0 judged deck markers
+     - die 41,528, cells 11,780
+     - 69,607
+     - 78,676 logic cells
+     - 53.99% at floorplan start
+   * - Release 1.2: ECO rounds four and five, fifth round (the release)
+     - electrical ECO round (91 nets rerouted), views and the whole sign-off with ``--record``: every check passed but the stale pending row of electrical; then with ``--release`` (6e0abf0): SIGNOFF PASS, 29 passed
+     - as release 1.0
+     - as release 1.0
+     - +7.7 after the round (its own estimate +10.4)
+     - 0.000
+     - +9.6 (FF), +16.6 (TT), +28.0 (SS)
+     - 3,830
+     - 132.7 (sign-off)
+     - as release 1.0
+     - 0 router markers, 0 judged deck markers
+     - die 41,528, cells 11,794
+     - 69,607
+     - 78,720 logic cells
+     - 53.99% at floorplan start
+   * - Release 1.2: hold cells with the larger delay cells (HB1 to HB4 freed)
+     - global route on a copy of the release build from placement on (three threads); judged, not taken
+     - as release 1.0
+     - -13.4 (7 endpoints; the release run's -3.1 on twelve threads)
+     - not routed
+     - -0.040 at global route
+     - +7.5 (FF), +22.6 (SS) at global route
+     - 2,344 after the tree, 2,448 after global route (release run 3,484 and 3,610)
+     - not measured (the same tree as the release run)
+     - 0 after extra iterations, 1,101,313 um
+     - not routed
+     - die 41,528, cells 11,623 at global route
+     - 69,607
+     - 76,891 at global route
+     - 53.99% at floorplan start
