@@ -74,3 +74,11 @@ set_max_delay $async_bound -ignore_clock_latency -from [get_pins $monitor/droop_
 set_max_delay 400 -ignore_clock_latency -from [get_pins $monitor/droop_alarm] -to [get_ports pwr_droop_alarm]
 # The droop alarm has no hold relation to any clock.
 set_false_path -hold -from [get_pins $monitor/droop_alarm]
+
+# Enable and trim are sampled on the monitor's own clock, and its views hold no check on them. Each of the nine
+# paths is bounded from the clk_reg edge, clock tree included, so a new word is complete at the pins within the bound.
+set monitor_controls [get_pins "$monitor/enable $monitor/trim[*]"]
+set_max_delay $async_bound -to $monitor_controls
+# A minimum of 0 gives the same paths a hold-side check, so every bit arrives between 0 and the bound and the
+# spread between them is at most the bound.
+set_min_delay 0 -to $monitor_controls

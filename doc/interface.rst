@@ -606,6 +606,11 @@ it at once. With the monitor disabled, no reading is taken. The enable is
 sampled on the load edge, so a ``CTRL`` write that clears it on that edge
 still lets the reading in, and bit 16 clears one ``clk_reg`` cycle later.
 
+The monitor takes enable and trim on its own clock, as a word only when two
+successive samples agree. Software must space two ``CTRL`` writes that change
+bit 0 or bits 15:8 at least 120 ns apart. A written word is in use within
+121.1 ns (specification, monitor enable and trim).
+
 Resets
 ------
 

@@ -144,6 +144,51 @@ steps. The model inverts the reading outside its window, and the case
 capture is the value from inside the window. It measured loads from 4.487 to
 6.645 ns after the edge, against the 4.444 to 6.667 ns of the first row.
 
+Monitor enable and trim
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor's ``enable`` and ``trim[7:0]`` pins are driven by the nine
+``CTRL`` flops of ``sb_regs`` (``mon_enable`` and ``mon_trim``) through
+``sb_monitor_if``, with no further register. The monitor samples them on its
+own 25 MHz clock, so a write that changes several bits can be sampled while
+only some of them have arrived. Its provider therefore takes a word only when
+two successive samples agree (Brunnera-SB integration notes, thermal and
+droop monitor). This is safe when at most one sample can fall between the
+first and the last arrival of one change, which needs the spread of the nine
+arrivals plus the provider's sampling window to stay under the 40 ns period.
+
+We bound every one of the nine paths to between 0 and 1.111 ns, counted from
+the ``clk_reg`` edge at the block's pin with the clock tree included. The
+spread is then at most 1.111 ns, skew between the nine flops included, and
+38.9 ns of the period is left for the provider's sampling window and the
+jitter of its clock. The bound is the longest that the targets allow on a
+crossing or an asynchronous input, as on the strobe and the reading. It is
+under 3% of the monitor's period, so a tighter one would gain nothing.
+
+Two changes that follow each other by less than a period plus the spread and
+the sampling window can each leave a mixed word in successive samples, and two mixed words can agree
+on a value that was never written. Writes of ``CTRL`` that change the enable
+or the trim must therefore be at least 120 ns (three monitor periods) apart.
+Every written word is then taken, at most 121.1 ns after its write edge. That
+covers a mixed first sample, the agreeing second one and one synchronizer
+stage in the provider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bound
+   * - delay of each bit, ``clk_reg`` pin to monitor pin
+     - 0 to 1.111 ns
+   * - spread between the nine bits
+     - at most 1.111 ns
+   * - left in the 40 ns period for the provider's sampling window
+     - 38.9 ns
+   * - spacing of ``CTRL`` writes that change the enable or the trim
+     - at least 120 ns
+   * - new word taken by the monitor, after its write edge
+     - at most 121.1 ns
+
 Resets
 ------
 
