@@ -226,7 +226,7 @@ The budgets are set as follows:
   built the flow reads the constraints again, and each delay then refers to
   the register whose clock arrival lies nearest the mean at every corner (a
   reference pin on the delay). The reference therefore follows the tree
-  through repair and the ECO rounds, and sign-off reads the constraints afresh
+  through repair and the ECO round, and sign-off reads the constraints afresh
   on the final layout.
 - The written constraints among the hand-off files name these reference
   registers.
@@ -335,6 +335,33 @@ What the chip must meet:
   the block's 400 ps when it checks the power controller's reaction time.
 - The power controller takes the alarm as an asynchronous input.
 
+The monitor's ``enable`` and ``trim[7:0]`` come from the ``CTRL`` flops on
+``clk_reg`` with no register between them and the pins. The constraints hold
+each of the nine paths between 0 and 1.111 ns from the ``clk_reg`` edge at the
+block's pin, so the bits of one write reach the monitor within 1.111 ns of
+each other, at any phase of the monitor's clock (specification, monitor
+enable and trim).
+
+What the monitor's provider must do:
+
+- Take enable and trim as asynchronous inputs. Each bit passes a two-stage
+  synchronizer on the monitor's clock, and a new word (enable and trim
+  together) is taken only when two successive synchronized samples agree. A
+  sample that catches a write in flight then differs from the next one and is
+  never used.
+- Keep the last word taken until a new one is taken.
+- Keep its sampling window, the setup, hold and clock jitter of the first
+  synchronizer stage, under the 38.9 ns that the spread leaves in its 40 ns
+  period.
+
+What the chip's software must meet:
+
+- Two ``CTRL`` writes that change the enable or the trim are at least
+  120 ns apart. Closer writes can leave mixed words in two successive
+  samples, and these can agree on a value that was never written.
+- A written word is in use at most 121.1 ns after the ``clk_reg`` edge that
+  loads it into ``CTRL``.
+
 Test
 ----
 
@@ -420,15 +447,15 @@ Hand-off files
 --------------
 
 ``make views`` builds the hand-off files into ``build/flow/views``. It runs
-the stages that they need, from synthesis through the five ECO rounds, and repeats
+the stages that they need, from synthesis through the ECO round, and repeats
 only the stages whose inputs have changed. ``FLOW_CPUS`` and ``FLOW_THREADS``
 set the cores and threads of the flow (0-7 and 8 unless given)::
 
    make views
 
 The files are build outputs and are never committed. ``make signoff`` builds
-them as well, and then runs sign-off and the project's checks on the last ECO
-round's database (variant ``eco5``).
+them as well, and then runs sign-off and the project's checks on the ECO
+round's database (variant ``eco``).
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +464,7 @@ round's database (variant ``eco5``).
      - content
      - corner, mode
    * - ``brunnera_sb.gds``
-     - layout after the last ECO round. The SRAMs and the monitor are empty cells, whose layouts the chip's assembly supplies.
+     - layout after the ECO round. The SRAMs and the monitor are empty cells, whose layouts the chip's assembly supplies.
      - all
    * - ``brunnera_sb.lef``
      - abstract: outline, signal pins, the M9 supply pins, and an obstruction over the outline on each layer that the block uses
@@ -469,7 +496,7 @@ Integration reports
 ``make views`` writes the timing reports for integration into
 ``build/flow/view_reports``, one OpenROAD session for each mode and corner,
 with the constraints of the mode, the tree built, and the parasitics that
-sign-off extracted from the last ECO round's database (the typical corner takes the slow
+sign-off extracted from the ECO round's database (the typical corner takes the slow
 corner's file, as the views do). ``make signoff`` writes the sign-off report
 to ``build/signoff/brunnera_sb`` and the logs of the project's checks to
 ``build/checks``. Sign-off times both modes at SS, TT and FF with extracted
@@ -501,9 +528,9 @@ rest on the specification's assumed macro power. Both kinds are estimates.
      - functional and shift, at SS, TT and FF
      - ``view_reports/MODE_CORNER_droop.rpt``; at SS also ``build/checks/droop-delay.log``
      - no
-   * - the monitor's interface (strobe, reading and droop alarm into the block, bounded; enable and trim, which the monitor's views do not check)
+   * - the monitor's interface, bounded (strobe, reading and droop alarm into the block as paths in the report, enable and trim from the ``CTRL`` flops as worst slack in the summary)
      - functional and shift, at SS, TT and FF
-     - ``view_reports/MODE_CORNER_monitor.rpt``; crossings in sign-off's ``report.json``, check ``crossings``, with ``crossings/crossings.tsv``
+     - ``view_reports/MODE_CORNER_monitor.rpt`` and ``view_reports/MODE_CORNER_summary.txt``; crossings in sign-off's ``report.json``, check ``crossings``, with ``crossings/crossings.tsv``
      - no
    * - worst slack of each kind (setup, hold, output setup and hold, recovery, removal, clock gating), as sign-off judges it
      - functional and shift, at SS, TT and FF
