@@ -97,10 +97,36 @@ switch $::env(VIEW) {
     set interface [get_pins "$monitor/strobe $monitor/reading[*] $monitor/droop_alarm"]
     report_checks -path_delay max -from $interface -group_path_count 5 -format full -digits 1 > ${stem}_monitor.rpt
     lappend lines "monitor outputs into the block (bounded): slack [worst_slack max -from $interface]"
-    # The monitor's views hold no check on enable and trim, which its own clock samples; the report says so
-    # where no path ends there.
+    # The monitor's views hold no check on enable and trim, which its own clock samples. The constraints
+    # bound each path from the CTRL flops instead.
     set inputs [get_pins "$monitor/enable $monitor/trim[*]"]
-    lappend lines "monitor enable and trim (no check in the monitor's views): setup [worst_slack max -to $inputs], hold [worst_slack min -to $inputs]"
+    lappend lines "monitor enable and trim (bounded by the constraints): setup [worst_slack max -to $inputs], hold [worst_slack min -to $inputs]"
+
+    # INPUTS OF THE LIBERTY MODEL CHECK
+    # The mean clock arrivals that the port delays count from, and every port check that the block leaves
+    # without a path (unused inputs, tied outputs), for scripts/check_liberty_model.tcl. An input that
+    # reaches no pin reads a slack of its own delay, so it is found in the database.
+    foreach clock {clk_core clk_reg} {
+      lappend lines [format "clock %-8s mean arrival at the registers %.1f ps" $clock [mean_clock_arrival $clock]]
+    }
+    set block [ord::get_db_block]
+    set untimed {}
+    foreach port [get_ports {wb_* eng_* mac_* mem_* cmd_* reg_* scan_*}] {
+      set name [get_full_name $port]
+      set net [[$block findBTerm $name] getNet]
+      set unused [expr {[get_property $port direction] eq "input" && ($net eq "NULL" || ![llength [$net getITerms]])}]
+      foreach {kind check} {max setup min hold} {
+        if {$unused || [get_property $port slack_$kind] eq "INF"} {
+          lappend untimed "$name $check"
+        }
+      }
+    }
+    set stream [open ${stem}_untimed_ports.txt w]
+    foreach entry [lsort -dictionary $untimed] {
+      puts $stream $entry
+    }
+    close $stream
+    lappend lines "port checks without a path in the block: [llength $untimed] (${mode}_${corner}_untimed_ports.txt)"
 
     set summary [open ${stem}_summary.txt w]
     foreach line $lines {
