@@ -94,7 +94,8 @@ cts: place
 	$(call step,3_5_place_dp,$(STAGE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
 	  $(RESULTS)/3_place.odb,$(RESULTS)/3_3_place_gp.odb $(COMMON_INPUTS) flow/pre_resize.tcl flow/pre_detail_place.tcl)
 	$(call step,4_cts,$(STAGE_ORFS) do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb,\
-	  $(RESULTS)/3_place.odb $(COMMON_INPUTS) flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl $(REPORT_SCRIPTS))
+	  $(RESULTS)/3_place.odb $(COMMON_INPUTS) flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/scan_enable_tree.tcl \
+	  $(REPORT_SCRIPTS))
 
 # ROUTING
 # Global routing repairs both corners again with its own parasitics and reports in flow/post_global_route.tcl.
@@ -118,34 +119,16 @@ final: route
 	  $(COMMON_INPUTS) flow/report_routed.tcl $(REPORT_SCRIPTS))
 
 # ECO
-# The first round works on the routed database with sign-off's own parasitics of it, taken with --only
-# parasitics. It repairs what is left of setup, hold, slew and the port window, routes again and writes its
-# database in place of the fill step's output of the variant eco, so the flow's final report and GDS steps run
-# on it. With nothing to repair the database passes through unchanged.
+# One round on the routed database, with the parasitics that sign-off extracted from it (--only parasitics).
+# It judges slew by constraints/eco_slew_margin.sdc, routes only the nets that it changes and writes its
+# database in place of the fill step's output of the variant eco, so the flow's final report and GDS steps
+# run on it. With nothing to mend the database passes through unchanged. The variant eco is also the
+# configuration's own default, so the views, the whole sign-off and the own checks judge it.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/eco
 ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
+ECO_SDC = constraints/eco_slew_margin.sdc
 ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco
-# Each later round (flow/eco_round2.tcl) reads the round before it with sign-off's parasitics of that database,
-# keeps the wires of the clock nets that it does not change, and writes its own variant. The last round's
-# variant, FINAL_VARIANT, is the database that the views, the whole sign-off and the own checks judge.
-# The fourth and fifth rounds judge slew at 288 ps (constraints/eco_slew_margin.sdc); the fifth is the
-# electrical round (flow/eco_electrical.tcl), which mends slew only where the later rounds cannot and routes
-# only the nets that it changes.
-# $(1) the round's variant, $(2) the variant that it reads, $(3) if given, the constraints that the round
-# judges by in place of the flow's, $(4) if given, the round's script in place of flow/eco_round2.tcl.
-define eco_later_round
-	$(call step,7_$(1)_parasitics,rm -rf $(FLOW_WORK)/$(1)_parasitics && taskset -c $(FLOW_CPUS) signoff run \
-	  signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(2) -j $(FLOW_THREADS) \
-	  --out $(FLOW_WORK)/$(1)_parasitics,$(FLOW_WORK)/$(1)_parasitics/report.json,\
-	  $(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.odb signoff/brunnera_sb.toml)
-	$(call step,7_$(1),$(STAGE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/$(or $(4),flow/eco_round2.tcl) \
-	  RUN_LOG_NAME_STEM=7_$(1) ECO_SOURCE=$(CURDIR)/$(FLOW_WORK)/results/asap7/brunnera_sb/$(2) \
-	  ECO_PARASITICS=$(CURDIR)/$(FLOW_WORK)/$(1)_parasitics $(if $(3),TREE_SDC_FILE=$(CURDIR)/$(3)) \
-	  && $(STAGE_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds,\
-	  $(FLOW_WORK)/results/asap7/brunnera_sb/$(1)/6_final.gds,$(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.odb \
-	  $(FLOW_WORK)/$(1)_parasitics/report.json $(COMMON_INPUTS) flow/eco.tcl flow/eco_round2.tcl $(3) $(4))
-endef
-FINAL_VARIANT = eco5
+FINAL_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_ORFS = $(STAGE_ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
@@ -157,12 +140,10 @@ eco: final
 	  --only parasitics -D flow=$(FLOW_WORK) -D variant=base -j $(FLOW_THREADS) --out $(ECO_PARASITICS),\
 	  $(ECO_PARASITICS)/report.json,$(RESULTS)/6_final.odb signoff/brunnera_sb.toml)
 	$(call step,7_eco,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_SOURCE=$(CURDIR)/$(RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) && $(ECO_ORFS) do-6_report do-gds,\
-	  $(ECO_RESULTS)/6_final.gds,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/report.json $(COMMON_INPUTS) flow/eco.tcl)
-	$(call eco_later_round,eco2,eco)
-	$(call eco_later_round,eco3,eco2)
-	$(call eco_later_round,eco4,eco3,constraints/eco_slew_margin.sdc)
-	$(call eco_later_round,eco5,eco4,constraints/eco_slew_margin.sdc,flow/eco_electrical.tcl)
+	  ECO_SOURCE=$(CURDIR)/$(RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS) TREE_SDC_FILE=$(CURDIR)/$(ECO_SDC) \
+	  && $(ECO_ORFS) do-6_report do-gds,\
+	  $(ECO_RESULTS)/6_final.gds,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/report.json $(COMMON_INPUTS) \
+	  $(REPORT_SCRIPTS) flow/eco.tcl $(ECO_SDC))
 
 # HAND-OFF VIEWS
 # Each Liberty view and its parasitics come from a session with that corner alone, and so does each integration
@@ -197,12 +178,13 @@ report-excerpt:
 	cat $(foreach mode,func shift,$(foreach corner,slow typical fast,$(VIEW_REPORTS)/$(mode)_$(corner)_summary.txt)) \
 	  > $(REPORT_EXCERPT)
 
-# The committed picture of the routed block is scaled down to 16 colours to keep it small.
-route-image: eco
-	QT_QPA_PLATFORM=offscreen $(FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_image.tcl RUN_LOG_NAME_STEM=6_routed_image \
-	  OR_ARGS=-gui
-	convert $(FINAL_REPORTS)/6_routed_layout.png -resize 600x -colors 16 \
-	  runs/brunnera_sb_routed.png
+# The committed picture of the routed block is drawn from the database through a DEF and the LEF views,
+# since the SRAM abstracts have no GDS.
+ROUTE_IMAGE_DB ?= $(FINAL_RESULTS)/6_final.odb
+
+route-image:
+	$(CHECK_RUN) $(PYTHON) flow/layout_picture.py $(ROUTE_IMAGE_DB) runs/brunnera_sb_routed.png \
+	  --work $(FLOW_WORK)/layout_picture
 
 # The committed drop maps are drawn from the whole sign-off run's static analysis.
 drop-map:
@@ -212,8 +194,7 @@ drop-map:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO and the views, then the whole sign-off run and the
 # project's own checks on the ECO database.
-# The judged database is the last ECO round's (FINAL_VARIANT); the configuration's own default, eco, stays as
-# it was, since every round's extraction step hashes the configuration and would run all rounds again.
+# The judged database is the ECO round's (FINAL_VARIANT, the configuration's own default).
 # The own checks run even when sign-off fails, and the target fails if either does. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
@@ -301,7 +282,7 @@ LATEST_DB = $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.o
 # Extracted parasitics are read only with the routed database, and earlier ones are timed with estimated wires.
 CHECK_SPEF = $(if $(filter $(ROUTED_DB),$(LATEST_DB)),$(wildcard $(RESULTS)/6_final.spef))
 
-OWN_CHECKS = scan-shift reset-x vt-share routed-floorplan monitor-keepout monitor-ir droop-delay
+OWN_CHECKS = scan-shift reset-x vt-share routed-floorplan monitor-keepout monitor-ir droop-delay liberty-model
 
 .PHONY: own-checks own-check-faults $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -341,6 +322,31 @@ own-check-droop-delay:
 	CHECK_DB=$(LATEST_DB) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_RUN) openroad -no_init -no_splash -threads $(CHECK_THREADS) \
 	  -exit scripts/check_droop_delay.tcl
 
+# The slow view at SS and the fast view at FF, each loaded in a session of its own and timed in a one-instance
+# top against the func constraints, with the mean clock arrivals and the untimed port checks that make views
+# wrote with the views (scripts/check_liberty_model.tcl). It judges the views as they stand and does not
+# build them.
+LIBERTY_CHECK = $(CHECK_RUN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_liberty_model.tcl
+LIBERTY_CHECK_WORK = $(CHECK_WORK)/liberty_model
+
+.PHONY: liberty-check
+
+own-check-liberty-model: liberty-check
+
+liberty-check:
+	@mkdir -p $(LIBERTY_CHECK_WORK); status=0; \
+	for corner in slow fast; do \
+	  log=$(LIBERTY_CHECK_WORK)/$$corner.log; \
+	  CHECK_LIB=$(VIEWS)/brunnera_sb_$$corner.lib CHECK_REPORTS=$(VIEW_REPORTS) CHECK_CORNER=$$corner \
+	    CHECK_WORK=$(LIBERTY_CHECK_WORK) $(LIBERTY_CHECK) > $$log 2>&1; code=$$?; \
+	  grep '^PASS\|^FAIL' $$log; \
+	  if [ $$code -ne 0 ]; then \
+	    status=1; \
+	    grep -q '^FAIL' $$log || echo "FAIL cannot run: the $$corner check stopped with status $$code, see $$log"; \
+	  fi; \
+	done; \
+	exit $$status
+
 # PLANTED FAULTS
 # Each own check must fail on its fault in tests/cases, by a miss and not by an input that it cannot run.
 # The database faults are copies of the latest database.
@@ -374,3 +380,11 @@ own-check-faults:
 	  tests/cases/droop_path_slow.tcl
 	$(call caught,droop_path_slow,CHECK_DB=$(FAULTS)/droop_slow.odb $(CHECK_RUN) openroad -no_init -no_splash \
 	  -threads $(CHECK_THREADS) -exit scripts/check_droop_delay.tcl)
+	$(PYTHON) tests/cases/liberty_model_fault.py $(VIEWS)/brunnera_sb_slow.lib $(FAULTS)/liberty_arc_removed.lib \
+	  mac_valid --remove
+	$(call caught,liberty_arc_removed,CHECK_LIB=$(FAULTS)/liberty_arc_removed.lib CHECK_REPORTS=$(VIEW_REPORTS) \
+	  CHECK_CORNER=slow CHECK_WORK=$(FAULTS)/liberty_model $(LIBERTY_CHECK))
+	$(PYTHON) tests/cases/liberty_model_fault.py $(VIEWS)/brunnera_sb_slow.lib $(FAULTS)/liberty_arc_late.lib \
+	  eng_valid --later 1111
+	$(call caught,liberty_arc_late,CHECK_LIB=$(FAULTS)/liberty_arc_late.lib CHECK_REPORTS=$(VIEW_REPORTS) \
+	  CHECK_CORNER=slow CHECK_WORK=$(FAULTS)/liberty_model $(LIBERTY_CHECK))

@@ -3,11 +3,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/clock_nets.tcl
 source [file dirname [info script]]/stage_report.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-# The repair estimates the wires of the nets that it changes with the platform's layer and wire values.
+# Nets that the round changes are estimated with the platform's layer and wire values.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_thread_count $::env(NUM_CORES)
 
 # SIGN-OFF PARASITICS
@@ -25,6 +26,7 @@ proc read_signoff_parasitics {} {
 }
 read_signoff_parasitics
 
+# FIGURES BEFORE
 proc worst {kind corner} {
   return [sta::time_sta_ui [[lindex [find_timing_paths -path_delay $kind -scenes $corner -sort_by_slack] 0] slack]]
 }
@@ -34,82 +36,24 @@ proc slacks {} {
     [worst max slow] [worst max fast] [worst min slow] [worst min fast]]
 }
 
-puts "Before the ECO: [slacks]"
-set misses [expr {min([worst max slow], [worst max fast]) < 0 || min([worst min slow], [worst min fast]) < 0}]
-
-# DETAILED ROUTING
-# Detailed routing can stop at a pin without an access point (DRT-1231) on a net that the round did not touch.
-# The pins named in this run's log lose the wires of every net of their cell, and routing starts again, at
-# most three times; a cell named a second time is also mirrored in place.
-proc run_log {} {
-  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  if {![file readable $log]} {
-    utl::error FLW 813 "cannot read this run's log $log to find the pins without an access point"
-  }
-  return $log
-}
-
-# Pins named by DRT-1231 in the run's log from the given offset on.
-proc pins_without_access {offset} {
-  set stream [open [run_log]]
-  seek $stream $offset
-  set text [read $stream]
-  close $stream
+proc slew_violators {file} {
+  sta::worst_slack_cmd max
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
   set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    if {$pin ni $pins} {
-      lappend pins $pin
+  foreach line [split [read $stream] \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
     }
   }
+  close $stream
   return $pins
 }
 
-proc route_eco {} {
-  set block [ord::get_db_block]
-  set done {}
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set offset [file size [run_log]]
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set cleared {}
-    set flipped {}
-    foreach pin [pins_without_access $offset] {
-      set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 814 "no cell for the pin $pin without an access point"
-      }
-      if {$pin in $done} {
-        # Cleared wires were not enough: the cell is mirrored about its vertical axis in place, which the row
-        # allows, so that the router computes its pins' access anew.
-        if {[$inst getName] in $flipped} {
-          continue
-        }
-        set orient [$inst getOrient]
-        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
-        lappend flipped [$inst getName]
-      }
-      lappend done $pin
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend cleared [$net getName]
-        }
-      }
-    }
-    if {![llength $cleared] && ![llength $flipped]} {
-      utl::error FLW 815 "detailed routing stopped at a pin without an access point, and no new pin is named in the log"
-    }
-    puts "ECO: detailed routing stopped at a pin without an access point; [llength $flipped] cells mirrored ([join $flipped {, }]), [llength $cleared] nets of the named cells lose their wires and routing starts again: [join $cleared {, }]"
-  }
-  utl::error FLW 816 "detailed routing stopped three times at pins without an access point"
-}
+puts "Before the ECO: [slacks]"
+puts "Before the ECO: [llength [slew_violators $::env(REPORTS_DIR)/7_eco_slew_before.rpt]] pins over the slew limit"
 
-# Pins and places of every signal net, to find the nets that the repair touches.
+# Pins and places of every signal net, to find the nets that the round changes.
 proc net_shapes {} {
   set shapes [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -132,120 +76,23 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The clk_reg reset synchronizer is placed with its domain before global placement, so nothing moves here.
-set moved_cells {}
-
 # Global routing follows every net that changes from here on, so that detailed routing gets guides for them.
 remove_fillers
 global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
 
-proc register_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-# CLOCK PIN SLEW
-# A few leaves of the small gated trees (the send queue's places) run long wires, and their clock pins saw up
-# to 97 ps at SS with global-route parasitics, against the limit of 60 ps at TT. Every clock buffer that drives
-# a register clock pin slower than 60 ps at SS becomes a BUFx24.
-set slew_limit 60
-set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set upsized {}
-sta::worst_slack_cmd max
-foreach pin [sta::all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  if {[sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]] <= $slew_limit} {
-    continue
-  }
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]] && [$buffer getMaster] ne $strong} {
-    $buffer swapMaster $strong
-    lappend upsized [$buffer getName]
-  }
-}
-puts "ECO: [llength $upsized] clock buffers upsized for clock pin slew: [join $upsized {, }]"
-
-# A register still slower than the limit sits far from the other registers of its leaf (the leaf split after
-# the tree groups registers within 80 um, and one such leaf holds a register 70 um from the rest). It moves
-# to the leaf of the same gated tree whose registers lie nearest.
-proc tree_root {net} {
-  while {[set driver [net_driver $net]] ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-
-proc tree_leaves {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[llength [register_sinks $net]]} {
-      lappend leaves $net
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $leaves
-}
-
-set retapped {}
-sta::worst_slack_cmd max
-foreach pin [sta::all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  if {[sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]] <= $slew_limit} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  set current [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach leaf [tree_leaves [tree_root $current]] {
-    if {$leaf eq $current} {
-      continue
-    }
-    foreach sink [register_sinks $leaf] {
-      lassign [$sink getAvgXY] found sink_x sink_y
-      set gap [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$best eq "" || $gap < [lindex $best 1]} {
-        set best [list $leaf $gap]
-      }
-    }
-  }
-  if {$best ne ""} {
-    $iterm disconnect
-    $iterm connect [lindex $best 0]
-    lappend retapped "[$inst getName] to [[lindex $best 0] getName]"
-  }
-}
-puts "ECO: [llength $retapped] registers moved to a nearer leaf: [join $retapped {, }]"
 # PORT REGISTER WINDOW
-# Sign-off's parasitics can put the registers of a gated branch later than the port window allows: on the
-# release run's routed database sign-off read two address registers of one entry 66.4 ps after the clk_core
-# mean at SS, against 55.6 ps (5% of the period), while the flow's own extraction put them within 44 ps.
-# Every clock gate with a port register later than 90% of the window takes its clock one or two buffer levels
-# further up the tree, at the level that brings its latest port register nearest the mean while none of its
-# registers falls below the window. The arrival gained is read from the tree's own arrivals at SS; the wire to
-# the new tap is short, since that buffer drives the gate's present net.
+# Sign-off counts a port register late when its clock arrives more than 5% of the period (55.6 ps) after the
+# mean of clk_core's registers at SS. A clock gate with a port register past 90% of the window takes its clock
+# one or two buffer levels further up the tree, whichever brings its latest port register nearest the mean
+# while no register below it falls more than 90% of the window before the mean. The arrivals are sign-off's
+# own. The wire to the new tap is estimated, and it is short, since that buffer drives the gate's present net.
 set window 55.5
 set arrivals [register_clocks clk_core slow]
 set centre [mean [lmap {name times} $arrivals {dict get $times slow}]]
+
 # Sign-off counts the first and last register of each scan chain among the port registers too, since scan_in
-# and scan_out are ports; the flow's own list holds the functional ports only.
+# and scan_out are ports. The flow's own list holds the functional ports only.
 proc scan_port_registers {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -323,10 +170,33 @@ proc db_pin_name {iterm} {
   return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
+# Offsets from the mean of the port registers and of all registers below a clock gate.
+proc offsets_below {gate} {
+  upvar arrivals arrivals centre centre port_cells port_cells
+  set port {}
+  set all {}
+  foreach name [gated_registers $gate] {
+    if {![dict exists $arrivals $name]} {
+      continue
+    }
+    set offset [expr {[dict get $arrivals $name slow] - $centre}]
+    lappend all $offset
+    if {[dict exists $port_cells [regsub {/[^/]+$} $name ""]]} {
+      lappend port $offset
+    }
+  }
+  return [list $port $all]
+}
+
 set late_gates [dict create]
+set early {}
 dict for {name times} $arrivals {
   set offset [expr {[dict get $times slow] - $centre}]
-  if {$offset <= 0.9 * $window || ![dict exists $port_cells [regsub {/[^/]+$} $name ""]]} {
+  if {abs($offset) <= 0.9 * $window || ![dict exists $port_cells [regsub {/[^/]+$} $name ""]]} {
+    continue
+  }
+  if {$offset < 0} {
+    lappend early [format "%s %.1f ps" $name $offset]
     continue
   }
   set gate [clock_gate_above [get_pins $name]]
@@ -336,26 +206,17 @@ dict for {name times} $arrivals {
   }
   dict set late_gates [$gate getName] $gate
 }
+if {[llength $early]} {
+  puts "ECO: [llength $early] port registers more than 90% of the window before the mean, left as they are: [join $early {, }]"
+}
 
 set retimed {}
 dict for {gate_name gate} $late_gates {
-  set registers [gated_registers $gate]
-  set port_offsets {}
-  set all_offsets {}
-  foreach name $registers {
-    if {![dict exists $arrivals $name]} {
-      continue
-    }
-    set offset [expr {[dict get $arrivals $name slow] - $centre}]
-    lappend all_offsets $offset
-    if {[dict exists $port_cells [regsub {/[^/]+$} $name ""]]} {
-      lappend port_offsets $offset
-    }
-  }
-  set clock_iterm [$gate findITerm CLK]
-  set gate_arrival [pin_latency [db_pin_name $clock_iterm] clk_core slow]
+  lassign [offsets_below $gate] port_offsets all_offsets
   set latest [tcl::mathfunc::max {*}$port_offsets]
   set earliest [tcl::mathfunc::min {*}$all_offsets]
+  set clock_iterm [$gate findITerm CLK]
+  set gate_arrival [pin_latency [db_pin_name $clock_iterm] clk_core slow]
   set best ""
   set net [$clock_iterm getNet]
   for {set level 1} {$level <= 2} {incr level} {
@@ -385,47 +246,254 @@ dict for {gate_name gate} $late_gates {
 }
 puts "ECO: [llength $retimed] clock gates take their clock further up the tree: [join $retimed {; }]"
 
-# ELECTRICAL
-# On the release run's routed database the placement estimate saw 15 pins over the slew limit where sign-off's
-# parasitics show 1,208, most of them on the leaf nets of the scan enable tree (70 to 115 loads on one BUFx24
-# each). repair_design judges wires by that estimate and left them. Each net with a load over the limit on
-# sign-off's parasitics is mended by rule, in up to three rounds (a fourth only counts), since a larger cell loads the net ahead of it:
-# - a port's net gets a BUFx16f at the port's pin;
-# - a BUFx16f or BUFx24 keeps the part of its loads nearest to it and hands each other part to a new BUFx16f
-#   at that part's centre; the parts come from halving the loads along their longer spread until none holds
-#   more than 40;
-# - any other cell takes the next stronger cell of its function and threshold (a buffer at least twice as
-#   strong).
-set split_loads 40
-set split_buffer BUFx16f_ASAP7_75t_R
+# CLOCK PIN SLEW
+# A leaf of a small gated tree can run a long wire. Every clock buffer that drives a register clock pin slower
+# than the 60 ps clock slew limit becomes a BUFx24. The limit applies at TT, and it is judged here on the worse
+# of the loaded corners.
+set slew_limit 60
+set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set upsized {}
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  if {[sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]] <= $slew_limit} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]] && [$buffer getMaster] ne $strong} {
+    $buffer swapMaster $strong
+    lappend upsized [$buffer getName]
+  }
+}
+puts "ECO: [llength $upsized] clock buffers upsized for clock pin slew: [join $upsized {, }]"
 
-proc slew_violators {file} {
-  sta::worst_slack_cmd max
-  report_check_types -max_slew -violators > $file
-  set stream [open $file]
-  set pins {}
-  foreach line [split [read $stream] \n] {
-    if {[string match *VIOLATED* $line]} {
-      lappend pins [lindex $line 0]
+# A register still over the limit sits far from the other registers of its leaf, since the tree groups
+# registers within 80 um. It moves to the leaf of the same gated tree whose registers lie nearest.
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
     }
   }
-  close $stream
-  return $pins
+  return $sinks
 }
 
-proc halve_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
+proc tree_root {net} {
+  while {[set driver [net_driver $net]] ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
   }
+  return $net
+}
+
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[llength [register_sinks $net]]} {
+      lappend leaves $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $leaves
+}
+
+set retapped {}
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  if {[sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]] <= $slew_limit} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set current [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf [tree_leaves [tree_root $current]] {
+    if {$leaf eq $current} {
+      continue
+    }
+    foreach sink [register_sinks $leaf] {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set gap [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $leaf $gap]
+      }
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    lappend retapped "[$inst getName] to [[lindex $best 0] getName]"
+  }
+}
+puts "ECO: [llength $retapped] registers moved to a nearer leaf: [join $retapped {, }]"
+
+# SPLITTING BY PLACE
+# A net's loads are cut in two along their longer spread, at the widest gap between neighbours in the middle
+# half of the order, until no part holds more than a given count or spans more than a given half-perimeter.
+# The driver keeps the part nearest to it, and each other part gets a new buffer at its centre, with repeaters
+# evenly on the way where that centre lies more than 80 um from the driver.
+set ::reach 80
+
+proc place_parts {loads limit span} {
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || ([llength $loads] <= $limit && $width + $height <= $span)} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [halve_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [halve_loads [lrange $sorted $half end] $limit]]
+  set count [llength $sorted]
+  set cut [expr {$count / 2}]
+  set widest -1.0
+  for {set i [expr {max(1, $count / 4)}]} {$i <= max(1, (3 * $count) / 4)} {incr i} {
+    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [place_parts [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [place_parts [lrange $sorted $cut end] $limit $span]]
 }
+
+# Splits a net with a driver cell or an input port into parts of at most limit loads within span um; a part of
+# fewer than min_part loads stays with the driver. Returns a description, or "" when nothing is split off.
+proc split_by_place {net limit span buffer_cell {min_part 1}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list [get_full_name $pin] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  if {![llength $loads]} {
+    return ""
+  }
+  set parts [place_parts $loads $limit $span]
+  if {[llength $parts] < 2} {
+    return ""
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver]} {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  } else {
+    set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $net]] getBPins] 0] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set driver_x [expr {double($driver_x) / $dbu}]
+  set driver_y [expr {double($driver_y) / $dbu}]
+  set nearest ""
+  set centres {}
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    set gap [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend centres [list $x $y]
+    if {$nearest eq "" || $gap < [lindex $nearest 1]} {
+      set nearest [list [llength $centres] $gap]
+    }
+  }
+  set added {}
+  set index 0
+  foreach part $parts centre $centres {
+    if {[incr index] == [lindex $nearest 0] || [llength $part] < $min_part} {
+      continue
+    }
+    set repeaters [buffer_part $part $centre [list $driver_x $driver_y] $buffer_cell]
+    lappend added [format "%d at (%.1f, %.1f)%s" [llength $part] {*}$centre \
+      [expr {$repeaters ? " with $repeaters repeaters" : ""}]]
+  }
+  if {![llength $added]} {
+    return ""
+  }
+  return "[llength $loads] loads, [llength $added] new $buffer_cell for [join $added {, }]"
+}
+
+# A new buffer for the loads of a part at its centre, and repeaters of the same cell evenly between it and the
+# driver where it lies more than reach um away. Returns the count of repeaters.
+proc buffer_part {part centre driver_xy buffer_cell} {
+  set pins [get_pins [lmap load $part {lindex $load 0}]]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $centre -buffer_name eco_buffer \
+    -net_name eco_net
+  lassign $centre x y
+  lassign $driver_xy driver_x driver_y
+  set steps [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / $::reach))}]
+  set pin [lindex $pins 0]
+  for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set pin [get_pins -of_objects $buffer -filter "direction == input"]
+    set fraction [expr {double($step) / $steps}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -location [list [expr {$driver_x + $fraction * ($x - $driver_x)}] [expr {$driver_y + $fraction * ($y - $driver_y)}]] \
+      -buffer_name eco_repeater -net_name eco_repeater_net
+  }
+  return [expr {max(0, $steps - 1)}]
+}
+
+# Worst slew at a pin over the loaded corners, in ps.
+proc pin_slew {pin} {
+  return [vertex_slew [lindex [$pin vertices] 0]]
+}
+
+# SETUP
+# A net on a missing path whose load pin on the path sees at least 60 ps more slew than its driver loses its
+# time on the wire, which sizing cannot win back. Such a net of four or more loads is split by place into parts
+# of at most 8 loads within 30 um, each with a BUFx4f of the driver's threshold; a single far load stays with
+# the driver.
+set split_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max 0] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [pin_slew $pin] - [pin_slew $driver] < 60 ||
+        [llength [get_pins -of_objects $net -filter "direction == input"]] < 4} {
+      continue
+    }
+    dict set split_nets [get_full_name $net] [list $net $driver]
+  }
+}
+set setup_split {}
+dict for {name entry} $split_nets {
+  lassign $entry net driver
+  regexp {(_ASAP7_75t_.+)$} [get_property [get_cells -of_objects $driver] ref_name] -> suffix
+  set text [split_by_place $net 8 30 BUFx4f$suffix 2]
+  if {$text ne ""} {
+    lappend setup_split "$name: $text"
+  }
+}
+puts "ECO: [llength $setup_split] nets on setup misses split by place: [join $setup_split {; }]"
+
+# SLEW
+# Nets with a pin over the limit of the round's constraints, which lies 10% under the library's to cover the
+# difference between a changed net's estimate and its route. Where the wire sets the slew (the worst pin sees
+# more than 1.5 times the driver's slew), the net is split by place into parts of at most 20 loads within
+# 50 um, each with a BUFx16f. Otherwise the driver takes the next stronger cell of its function and threshold
+# (a buffer at least twice as strong), then a faster threshold of the same cell, and failing both a BUFx16f
+# next to the driver takes all its loads. Up to three rounds, since a larger cell loads the net ahead of it;
+# a fourth only counts.
+set split_buffer BUFx16f_ASAP7_75t_R
 
 # Drive strengths of the usable cells, by function and threshold: {BUF _ASAP7_75t_R} {2 BUFx2_ASAP7_75t_R ...}
 proc cell_strengths {} {
@@ -466,53 +534,48 @@ proc stronger_cell {strengths master factor} {
   return ""
 }
 
-proc split_net {net driver_inst limit buffer_cell} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend loads [list [get_full_name $pin] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-  set parts [halve_loads $loads $limit]
-  if {[llength $parts] < 2} {
+# The same cell at a faster threshold (R to L to SL), if the flow may use it.
+proc faster_threshold {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
     return ""
   }
-  lassign [$driver_inst getLocation] driver_x driver_y
-  set nearest ""
-  set centres {}
-  foreach part $parts {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
-    set gap [expr {abs($x - double($driver_x) / $dbu) + abs($y - double($driver_y) / $dbu)}]
-    lappend centres [list $x $y]
-    if {$nearest eq "" || $gap < [lindex $nearest 1]} {
-      set nearest [list [llength $centres] $gap]
-    }
-  }
-  set added {}
-  set index 0
-  foreach part $parts centre $centres {
-    if {[incr index] == [lindex $nearest 0]} {
+  foreach next [lrange {R L SL} [expr {[lsearch {R L SL} $vt] + 1}] end] {
+    set candidate [[ord::get_db] findMaster $stem$next]
+    if {$candidate eq "NULL"} {
       continue
     }
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [lmap load $part {lindex $load 0}]] \
-      -location $centre -buffer_name eco_slew_buffer -net_name eco_slew_net
-    lappend added [format "%d at (%.1f, %.1f)" [llength $part] {*}$centre]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $stem$next]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      return $stem$next
+    }
   }
-  return "[llength $loads] loads, [llength $added] new $buffer_cell for [join $added {, }]"
+  return ""
 }
 
-set_dont_use $::env(DONT_USE_CELLS)
 set strengths [cell_strengths]
-set dbu [$block getDbUnitsPerMicron]
-set mended {}
-set electrical 0
+set mended [dict create]
+set buffered [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set violators [slew_violators $::env(REPORTS_DIR)/7_eco_slew_round_$round.rpt]
   set violating_nets [dict create]
   foreach name $violators {
-    set net [get_nets -of_objects [get_pins $name]]
-    dict set violating_nets [get_full_name $net] $net
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -of_objects $pin]
+    } else {
+      # A port over the limit has no instance pin, and its net is reached through its terminal.
+      set pin [sta::find_pin $name]
+      set net [[$pin term] net]
+    }
+    set net_name [get_full_name $net]
+    if {![dict exists $violating_nets $net_name] || [pin_slew $pin] > [lindex [dict get $violating_nets $net_name] 1]} {
+      dict set violating_nets $net_name [list $net [pin_slew $pin]]
+    }
   }
   puts "ECO: slew round $round: [llength $violators] pins over the limit on [dict size $violating_nets] nets"
   if {![llength $violators] || $round == 4} {
@@ -520,151 +583,223 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set unmended {}
   set changed 0
-  dict for {net_name net} $violating_nets {
+  dict for {net_name entry} $violating_nets {
+    lassign $entry net worst
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {![llength $driver]} {
-      set bterm [$block findBTerm $net_name]
-      if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [dict exists $mended $net_name]} {
-        lappend unmended "$net_name (port net, mended before)"
-        continue
-      }
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell $split_buffer -net $net -location [list $x $y] \
-        -buffer_name eco_port_buffer -net_name eco_port_net
-      dict set mended $net_name "port buffer $split_buffer at ([format %.1f $x], [format %.1f $y])"
-      incr changed
+      lappend unmended "$net_name (port net)"
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set master [[$inst getMaster] getName]
-    set factor [expr {[string match BUF* $master] ? 2.0 : 1.01}]
-    set target [stronger_cell $strengths $master $factor]
-    if {$target eq "" && [string match BUF* $master]} {
-      set text [split_net $net $inst $split_loads $split_buffer]
+    set driver_slew [pin_slew $driver]
+    if {$worst > 1.5 * $driver_slew} {
+      set text [split_by_place $net 20 50 $split_buffer]
       if {$text ne ""} {
         dict set mended $net_name $text
         incr changed
         continue
       }
     }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    set target [stronger_cell $strengths $master [expr {[string match BUF* $master] ? 2.0 : 1.01}]]
     if {$target eq ""} {
-      lappend unmended "$net_name (driven by $master, no stronger cell)"
+      set target [faster_threshold $master]
+    }
+    if {$target ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      dict set mended $net_name "$master to $target"
+      incr changed
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster $target]
-    dict set mended $net_name "$master to $target"
+    if {[dict exists $buffered $net_name]} {
+      lappend unmended "$net_name (driven by $master, already buffered at its driver)"
+      continue
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend loads [list [get_full_name $pin]]
+    }
+    if {![llength $loads]} {
+      lappend unmended "$net_name (driven by $master, with an output port as its only load)"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    set at [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    buffer_part $loads $at $at $split_buffer
+    dict set mended $net_name "$master keeps [llength $loads] loads through a new $split_buffer at its output"
+    dict set buffered $net_name 1
     incr changed
   }
   if {[llength $unmended]} {
     puts "ECO: slew round $round leaves [llength $unmended] nets: [join $unmended {; }]"
   }
-  incr electrical $changed
   if {!$changed} {
     break
   }
 }
 puts "ECO: [dict size $mended] nets mended for slew: [join [lmap {net text} $mended {string cat $net ": " $text}] {; }]"
 
-if {[llength $upsized] || [llength $retapped] || [llength $retimed] || $electrical} {
-  set misses [expr {$misses || min([worst max slow], [worst max fast]) < 0 || min([worst min slow], [worst min fast]) < 0}]
+# SIZING
+# After the slew repair, so that a buffer on a missing path is sized with the rest. Sizing and pin swaps only,
+# with 10 ps of margin for the nets that are now estimated. A rebuffer needs the global route of its net,
+# which a routed database read from disk does not hold (RSZ-0074). A repair that stops is reported, and the
+# round goes on with what it changed.
+if {[catch {repair_timing -setup -setup_margin 10 -sequence "sizeup,swap" -verbose} message]} {
+  puts "ECO: setup repair stopped: $message"
 }
 
-if {$misses || [llength $moved_cells] || [llength $upsized] || [llength $retapped] || [llength $retimed] || $electrical} {
-  # INCREMENTAL REPAIR
-  if {$misses} {
-    # The same cells as the flow's repairs, with the hold delay cells freed for the hold pass.
-    # Only sizing and pin swaps for setup: a rebuffer needs the global routes of its net, which a routed
-    # database read from disk does not hold (RSZ-0074). A repair that stops is reported and the ECO goes on
-    # with what it changed.
-    if {[catch {repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -verbose} message]} {
-      puts "ECO: setup repair stopped: $message"
-    }
-    set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
-    unset_dont_use $hold_cells
-    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
-      puts "ECO: hold repair stopped: $message"
-    }
-    set_dont_use $hold_cells
-  }
+# HOLD
+# The hold delay cells are barred from every other repair, so they are freed for this pass only.
+set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $hold_cells
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+  puts "ECO: hold repair stopped: $message"
+}
+set_dont_use $hold_cells
 
-  puts "ECO: after repair, with the changed nets estimated from placement: [slacks]"
-  if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
-    # A run to judge the repairs before routing writes nothing.
-    exit
-  }
+puts "ECO: after repair, with the changed nets estimated from placement: [slacks]"
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
+  # A run to judge the repairs before routing writes nothing.
+  exit
+}
 
-  # Only new and resized cells may move in legalization, so every other placed cell is locked around it.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-        [dict get $masters $name] eq [[$inst getMaster] getName] && $name ni $moved_cells} {
+# LEGALIZATION
+# Only new and resized cells move, and every other placed cell is locked around them. Each cell that moves
+# keeps a site free on each side, so that the pins of its locked neighbours keep an access point (DRT-1231).
+# Port registers are FIRM, which the legalizer would not move, so a resized one is PLACED while it runs.
+set locked {}
+set firm {}
+set padded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set status [$inst getPlacementStatus]
+  if {$status ni {PLACED FIRM} || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {$status eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+    continue
   }
-  # New and resized cells keep a site free on each side, so that the pins of their locked neighbours keep
-  # an access point (an ECO round on the release run's database stopped in detailed routing at the SI pin of
-  # a flop beside a new hold cell, DRT-1231).
-  set padded {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
-      lappend padded [string map {\\ {}} [$inst getName]]
-    }
-  }
-  if {[llength $padded]} {
-    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
-  }
-  puts "ECO: [llength $padded] new or resized cells to legalize"
-  detailed_placement
-  foreach inst $locked {
+  if {$status eq "FIRM"} {
     $inst setPlacementStatus PLACED
+    lappend firm $inst
   }
-  global_connect
+  lappend padded [string map {\\ {}} $name]
+}
+puts "ECO: [llength $padded] new or resized cells to legalize, [llength $firm] of them FIRM"
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
+}
+global_connect
 
-  # Every net loses its wires and detailed routing starts afresh on the global routes' guides: the original
-  # guides of the untouched nets, which the database keeps, and the incremental global route's of the nets
-  # whose pins changed or moved. Routing only the changed nets stopped twice on the release run's database,
-  # in the third iteration, at SI pins of untouched flops near new cells that had no access point (DRT-1231),
-  # and clearing the named cells' nets only moved the stop to another flop.
-  set changed 0
-  dict for {name pins} [net_shapes] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      incr changed
-    }
+# ROUTING
+# Only the nets whose pins changed or moved lose their wires, so every other net keeps the slew and the clock
+# arrivals that sign-off read. The incremental global route gives the changed nets their guides.
+set cleared 0
+dict for {name pins} [net_shapes] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
   }
-  global_route -end_incremental
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set unguided 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
-        ![llength [$net getGuides]]} {
-      incr unguided
-    }
+  incr cleared
+}
+global_route -end_incremental
+puts "ECO: $cleared nets changed and are routed again; every other net keeps its wires"
+
+# Detailed routing can stop at a pin without an access point (DRT-1231) on a net that the round did not
+# change. The named cells' nets then lose their wires and routing starts again, at most three times.
+proc run_log {} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file readable $log]} {
+    utl::error FLW 813 "cannot read this run's log $log to find the pins without an access point"
   }
-  puts "ECO: $changed nets changed; $cleared nets lose their wires and are routed again, $unguided of them without a guide"
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
-  route_eco
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-} else {
-  puts "ECO: no setup or hold miss with sign-off's parasitics and nothing moved, the routed database stays as it is"
-  global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+  return $log
 }
 
+# Pins named by DRT-1231 in the run's log from the given offset on.
+proc pins_without_access {offset} {
+  set stream [open [run_log]]
+  seek $stream $offset
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc route_eco {} {
+  set block [ord::get_db_block]
+  set done {}
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set offset [file size [run_log]]
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set cleared {}
+    set flipped {}
+    foreach pin [pins_without_access $offset] {
+      set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 814 "no cell for the pin $pin without an access point"
+      }
+      if {$pin in $done} {
+        # Cleared wires were not enough. The cell is mirrored about its vertical axis in place, which the row
+        # allows, so that the router computes its pins' access anew.
+        if {[$inst getName] in $flipped} {
+          continue
+        }
+        set orient [$inst getOrient]
+        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+        lappend flipped [$inst getName]
+      }
+      lappend done $pin
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend cleared [$net getName]
+        }
+      }
+    }
+    if {![llength $cleared] && ![llength $flipped]} {
+      utl::error FLW 815 "detailed routing stopped at a pin without an access point, and no new pin is named in the log"
+    }
+    puts "ECO: detailed routing stopped at a pin without an access point; [llength $flipped] cells mirrored ([join $flipped {, }]), [llength $cleared] nets of the named cells lose their wires and routing starts again: [join $cleared {, }]"
+  }
+  utl::error FLW 816 "detailed routing stopped three times at pins without an access point"
+}
+
+if {$cleared} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+  route_eco
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 # RESULT
-# The ECO database takes the place of the fill step's output, so the flow's final report and GDS steps run on it.
+# The database takes the place of the fill step's output of its variant, so the flow's final report and GDS
+# steps run on it.
 file mkdir $::env(RESULTS_DIR)
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
