@@ -508,21 +508,93 @@ Clock tree
 The SRAM clock pins (50 fF on a two-port macro, two pins) are taken off the
 tree before clock tree synthesis and fed afterwards from the register tree
 through buffers of their own, so no flop shares a net with them and the 60 ps
-clock slew limit holds. Their arrival is planned against the 50 ps input hold
-of the SRAM views. Clock nets use a non-default rule on M5 and M6.
+clock slew limit holds. Clock nets use a non-default rule on M5 and M6.
 
 The tree is built from BUFx12 with clusters of ten registers within 30 um.
 After the tree, leaf buffers move to the centre of their registers, leaves
 wider than 80 um are split, and registers that the builder hung on branch
-nets move to the nearest leaf. ``clk_reg`` serves under a hundred registers,
-so a chain of BUFx2 at its root brings its mean arrival to that of
-``clk_core`` (within 3 ps at SS), and paths between the two domains see only
-the skew of the trees. The ``clk_reg`` reset synchronizer is placed with the
-register port's registers before global placement, so the tree reaches it
-with the rest of its domain. On the routed block the ECO round gives a BUFx24
-to each clock buffer that drives a clock pin slower than 60 ps at SS, and
-moves a register that is still slower to the nearest leaf of its own gated
-tree.
+nets move to the nearest leaf. A split group of fewer than three registers
+gets its copy of the leaf buffer fed from a branch net of the same gate
+within 150 um, the latest one that still brings it to the registers' mean,
+and not from the far leaf's input at the end of a long wire, which had left
+a lone east port register 100 ps late.
+
+The builder balances each gate's subtree on its own and puts the gates' clock
+pins at the depth of the free registers' leaves, so a gated register arrives
+early or late by its gate and subtree (from 57 ps early to 30 ps late at SS),
+and a wide subtree spreads by up to 78 ps inside. The tree is therefore
+balanced from the root down against a target, the 99.5th percentile of the
+register arrivals at SS. Each child of a branch net (a buffer or a gate)
+whose latest register arrives one 18 ps step or more before the target gets
+that many BUFx2 delay cells ahead of its input, as high in the tree as they
+fit, and its own children are then judged against the target less that
+delay. Two passes run after the tree is built and one more after the SRAM
+feeds and the scan enable tree, whose buffers and legalization move the
+arrivals again. A register later than the target stays as it is.
+
+``clk_reg`` serves under a hundred registers, so a chain of BUFx2 at its root
+brings its mean arrival to that of ``clk_core`` (within 10 ps at SS), and
+paths between the two domains see only the skew of the trees. The
+``clk_reg`` reset synchronizer is placed with the register port's registers
+before global placement, so the tree reaches it with the rest of its domain.
+
+SRAM clock arrival
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock buffer takes its input from the free net within 150 um whose
+arrival is the latest not after the planned one, and BUFx2 delay cells make
+up the rest. The planned arrival is the registers' mean at SS less a lead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - lead at SS
+     - reason
+   * - ``clk`` of the tag ways, ``rclk`` of the data and mask SRAMs
+     - 40 ps
+     - covers most of the 50 ps input hold with the launching flop's
+       clock-to-output delay, and gives the read data 40 ps more
+   * - ``wclk`` of the data and mask SRAMs
+     - 90 ps
+     - the write data, address and mask need 50 ps of hold at every corner,
+       and start at the A2 registers in the channel with most of the period
+       to spare
+
+The write clock's lead gives the write pins their hold from the launching
+flop's clock-to-output delay and the lead (about 50 ps at FF) instead of from
+hold cells on every bit, and costs the write paths 50 ps of their setup
+slack. The read paths are untouched, since ``rclk`` has its own buffer.
+
+Clock skew
+~~~~~~~~~~
+
+The project measures the ``clk_core`` skew at SS as the spread of the clock
+arrival over every register clock pin of ``clk_core`` and every SRAM clock
+pin, each SRAM pin taken at its arrival plus its planned lead. The aim is
+60 ps on the routed, extracted database. The flow's stage reports print it as
+``clk_core skew slow with the SRAM clock pins at their planned lead``, beside
+the spread over the registers alone. Sign-off's ``clocks`` figure
+(``clock_skew_ns``) is read beside it.
+
+Scan enable and test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches about 13,600 SE pins. Placement gives the port a buffer
+and builds a provisional tree. At the tree step the tree is built again from
+the clock leaves that the chains are cut from: each leaf BUFx12 drives at
+most 24 SE pins within 40 um at the centroid of its loads, and BUFx16f
+branches of at most eight loads, with repeaters every 60 um, lead to the
+port buffer. The estimate at placement parasitics is under 70 ps at every SE
+pin. ``test_mode`` reaches the reset bypass of each reset synchronizer across
+the die. Both nets are held by case analysis in the functional constraints,
+which keeps the resizer off them, so the placement step lifts the case
+analysis for its own session and buffers them.
+
+Slew is repaired to 90% of the library's 320 ps (288 ps) at placement, at the
+tree stage and on
+the global-route parasitics, so that detailed routing leaves every pin under
+the limit.
 
 Power and drop
 --------------

@@ -67,19 +67,37 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_cluster
   -repair_clock_nets -apply_ndr none -buf_list BUFx12_ASAP7_75t_L
 export CLOCK_LEAF_OFFSET = 10
 export CLOCK_LEAF_SPAN = 80
+export CLOCK_LEAF_MIN_GROUP = 3
+export CLOCK_BALANCE_STEP_PS = 18
 export SRAM_COUNT = 17
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER_PS = 25
 export SRAM_CLOCK_LEAD = 40
-export SRAM_CLOCK_REACH = 80
+export SRAM_WRITE_CLOCK_LEAD = 90
+export SRAM_CLOCK_REACH = 150
 export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER_GAP = 4
 
+# The scan enable tree is built again at the tree step (flow/scan_enable_tree.tcl). A leaf drives at most
+# SCAN_ENABLE_LEAF_FANOUT SE pins within SCAN_ENABLE_LEAF_SPAN um, a branch at most SCAN_ENABLE_BRANCH_FANOUT
+# buffers, and repeaters keep every branch input within SCAN_ENABLE_BRANCH_REACH um of its driver.
+export SCAN_ENABLE_LEAF_BUFFER = BUFx12_ASAP7_75t_L
+export SCAN_ENABLE_LEAF_FANOUT = 24
+export SCAN_ENABLE_LEAF_SPAN = 40
+export SCAN_ENABLE_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
+export SCAN_ENABLE_BRANCH_FANOUT = 8
+export SCAN_ENABLE_BRANCH_REACH = 60
+export SCAN_ENABLE_MACRO_GAP = 3
+
 # TIMING REPAIR
 # Hold delay cells that hold repair after the tree may use.
-export HOLD_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
+export HOLD_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
 # Sign-off reads hold a few ps worse than the flow's parasitics, and flat timing at the top worse again.
 export HOLD_SLACK_MARGIN = 10
+
+# Slew is repaired to 90% of the library's limit (288 ps) from placement on, so that routing leaves every pin
+# under the limit.
+export SLEW_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
@@ -87,6 +105,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Repair runs again on global-route parasitics. The most critical tenth of the nets take precedence in the
 # router's congestion iterations.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Setup repair on global-route parasitics works on the worst path and on the worst quarter of the failing
+# endpoints. At 100% it took 43 of the stage's 62 minutes for a few hundred endpoints within 25 ps, which the
+# ECO round on sign-off's parasitics mends again anyway.
+export TNS_END_PERCENT = 25
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose
 export CLOCK_ROUTING_LAYERS = M4-M7
 export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.10 M7 0.10

@@ -93,6 +93,16 @@ proc port_registers {} {
   return [dict keys $found]
 }
 
+# The lead that the tree step plans for an SRAM clock pin at the slow corner, in ps. The two-port SRAMs'
+# write clock leads further than the others. At another corner the lead shrinks with the tree's delays, so
+# the figure there is a reading, not a target.
+proc planned_lead {inst pin} {
+  if {$pin eq "wclk" && [$inst findITerm rclk] ne "NULL"} {
+    return $::env(SRAM_WRITE_CLOCK_LEAD)
+  }
+  return $::env(SRAM_CLOCK_LEAD)
+}
+
 # Timing, cell and clock figures of a stage, written to REPORTS_DIR/<stem>.rpt and printed.
 proc stage_report {stem corners {details 1}} {
   set lines {}
@@ -134,7 +144,7 @@ proc stage_report {stem corners {details 1}} {
     if {[string match hold* [$inst getName]]} {
       dict incr counts hold
     }
-    if {[regexp {^(clkbuf|clkload|sram_clock_buffer)} [$inst getName]]} {
+    if {[regexp {^(clkbuf|clkload|sram_clock_buffer|clock_delay|clk_reg_delay)} [$inst getName]]} {
       dict incr counts clock
     }
   }
@@ -176,12 +186,15 @@ proc stage_report {stem corners {details 1}} {
         [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [tcl::mathfunc::max {*}$slews]]
       if {$clock eq "clk_core"} {
         set sram_offsets {}
+        set sram_planned {}
         set sram_slew 0.0
         foreach entry [clock_tree_nets clk_core] {
           foreach iterm [[lindex $entry 0] getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock]} {
               set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-              lappend sram_offsets [expr {[pin_latency $pin clk_core $corner] - $centre}]
+              set offset [expr {[pin_latency $pin clk_core $corner] - $centre}]
+              lappend sram_offsets $offset
+              lappend sram_planned [expr {$offset + [planned_lead [$iterm getInst] [[$iterm getMTerm] getName]]}]
               set sram_slew [expr {max($sram_slew, [vertex_slew [lindex [[get_pins $pin] vertices] 0]])}]
             }
           }
@@ -189,6 +202,9 @@ proc stage_report {stem corners {details 1}} {
         if {[llength $sram_offsets]} {
           lappend lines [format "SRAM clock pins %s: %d pins, from the register mean %.1f to %.1f ps, worst slew over the loaded corners %.1f ps" \
             $corner [llength $sram_offsets] [tcl::mathfunc::min {*}$sram_offsets] [tcl::mathfunc::max {*}$sram_offsets] $sram_slew]
+          set planned [concat [lmap value $values {expr {$value - $centre}}] $sram_planned]
+          lappend lines [format "clk_core skew %s with the SRAM clock pins at their planned lead: %.1f ps" $corner \
+            [expr {[tcl::mathfunc::max {*}$planned] - [tcl::mathfunc::min {*}$planned]}]]
         }
       }
     }
