@@ -591,10 +591,9 @@ the die. Both nets are held by case analysis in the functional constraints,
 which keeps the resizer off them, so the placement step lifts the case
 analysis for its own session and buffers them.
 
-Slew is repaired to 90% of the library's 320 ps (288 ps) at placement, at the
-tree stage and on
-the global-route parasitics, so that detailed routing leaves every pin under
-the limit.
+Slew is repaired to 90% of the library's 320 ps (288 ps) at placement, at
+the tree stage and on the global-route parasitics, so that detailed routing
+leaves every pin under the limit.
 
 Power and drop
 --------------

@@ -15,8 +15,10 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - WNS extracted (ps)
      - TNS (ns)
      - hold (ps)
-     - hold buffers
+     - hold cells (by name)
      - clk_core skew at SS (ps)
+     - stage wall time
+     - ECO rounds
      - overflow
      - DRC
      - area (um2)
@@ -32,6 +34,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - not timed
      - not built
      - not built
+     - not recorded
+     - none
      - not routed
      - not run
      - die 228.69 x 191.43 um
@@ -47,6 +51,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - not timed
      - not built
      - not built
+     - not recorded
+     - none
      - not routed
      - not run
      - as first placement
@@ -62,6 +68,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - -11.5 (ideal clocks)
      - not built
      - not built
+     - synthesis 2.5 min, floorplan 1.9, global placement 7.4
+     - none
      - placement density 0.099, not routed
      - not run
      - die 43,008, cells 11,886
@@ -77,6 +85,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - -11.2 (ideal clocks)
      - not built
      - not built
+     - not recorded
+     - none
      - placement density 0.099, not routed
      - not run
      - die 44,399, cells 12,422
@@ -92,6 +102,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - -11.4 (ideal clocks)
      - not built
      - not built
+     - not recorded
+     - none
      - not routed
      - not run
      - die 41,518, cells 11,638
@@ -107,6 +119,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - not timed
      - not built
      - not built
+     - not recorded
+     - none
      - not routed
      - not run
      - see record
@@ -122,6 +136,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - 8.5, then 7.1 (placement parasitics)
      - not recorded
      - not recorded
+     - not recorded
+     - none
      - not routed
      - not run
      - die 44,690, cells 14,055 then 14,020
@@ -137,6 +153,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - not timed
      - not recorded
      - not recorded
+     - not recorded
+     - none
      - 2,347 gcells after 15 extra iterations, then 0
      - not run
      - as first clock tree
@@ -152,6 +170,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - 8.6
      - not recorded
      - not recorded
+     - tree step 22 min, 16 of them hold repair
+     - none
      - not finished, stopped at the tenth extra iteration
      - not run
      - die 41,518, cells 12,356
@@ -167,6 +187,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - -32.6 (FF), -9.2 (SS)
      - 10,867
      - 125.2
+     - detailed route 70 min (8 threads), global route 15 min
+     - none
      - 0 after 25 extra iterations
      - 0 router markers; 367 deck markers in two grid rules
      - die 41,528, cells 12,140
@@ -182,6 +204,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - +7.2 (FF, after the tree)
      - 4,893
      - 141.5
+     - not recorded
+     - none
      - 0 after 12 extra iterations
      - not run
      - cells 11,722
@@ -197,6 +221,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - -2.6 (FF), +20.0 (SS)
      - 3,610
      - 123.0 (sign-off), 138.1 (flow)
+     - detailed route 100 min (8 threads), global route 3.6 min, its repair 40 min
+     - none (the routed database before the ECO)
      - 0 after 11 extra iterations
      - 0 router markers, 0 judged deck markers
      - die 41,528, cells 11,643
@@ -212,6 +238,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - -16.5 (FF), -4.8 (TT), +9.5 (SS)
      - 3,712
      - 134.4 (sign-off), 150.1 (flow)
+     - ECO detailed route 78 min (12 threads), whole sign-off 19 min
+     - 1
      - as the row above
      - 0 router markers, 0 judged deck markers
      - die 41,528, cells 11,683
@@ -227,6 +255,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - +0.8 (FF), +9.9 (TT), +22.1 (SS)
      - 3,809
      - 131.5 (sign-off)
+     - ECO detailed route 75 min (12 threads)
+     - 2
      - as release 1.0
      - 0 router markers, 0 judged deck markers
      - die 41,528, cells 11,723
@@ -242,6 +272,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - +9.2 (FF), +16.8 (TT), +28.3 (SS)
      - 3,826
      - 131.9 (sign-off)
+     - ECO detailed route 67 min (12 threads)
+     - 3
      - as release 1.0
      - 0 router markers, 0 judged deck markers
      - die 41,528, cells 11,743
@@ -257,6 +289,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - +9.3 (FF), +16.6 (TT), +28.0 (SS)
      - 3,829
      - 132.4 (sign-off)
+     - ECO detailed route 76 min (12 threads)
+     - 4
      - as release 1.0
      - 0 router markers, 0 judged deck markers
      - die 41,528, cells 11,780
@@ -272,6 +306,8 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - +9.6 (FF), +16.6 (TT), +28.0 (SS)
      - 3,830
      - 132.7 (sign-off)
+     - ECO detailed route 36 min (12 threads)
+     - 5
      - as release 1.0
      - 0 router markers, 0 judged deck markers
      - die 41,528, cells 11,794
@@ -287,9 +323,79 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - +7.5 (FF), +22.6 (SS) at global route
      - 2,344 after the tree, 2,448 after global route (release run 3,484 and 3,610)
      - not measured (the same tree as the release run)
+     - not recorded
+     - none (judged at global route)
      - 0 after extra iterations, 1,101,313 um
      - not routed
      - die 41,528, cells 11,623 at global route
      - 69,607
      - 76,891 at global route
      - 53.99% at floorplan start
+   * - One-pass flow for release 1.3: baseline (release 1.2's flow on this machine)
+     - tree step from a new placement (eight threads, 21 minutes from synthesis)
+     - not recorded
+     - not routed
+     - not routed
+     - -0.051 after the tree
+     - +6.5 (FF) after the tree
+     - 2,520 after the tree
+     - 159.6 (flow, tree)
+     - tree 19 min (6 threads)
+     - none
+     - not routed
+     - not routed
+     - cells 11,548 after the tree
+     - 69,607
+     - 76,908 after the tree
+     - 56.9% after the tree
+   * - One-pass flow for release 1.3: variant A (HB1 to HB4, write clock lead, slew margin)
+     - global route
+     - as the baseline
+     - -4.2 (3 endpoints)
+     - not routed
+     - -0.007
+     - +9.0 (FF)
+     - 2,181 after the tree, 2,703 after global route
+     - 148.4 (flow, global route)
+     - tree 23 min (6 threads), global route 62 min (8 threads)
+     - none
+     - 0
+     - not routed
+     - cells 11,649
+     - 69,607
+     - 77,214 at global route
+     - 57.2% at global route
+   * - One-pass flow for release 1.3: variant C (A, balance by means, scan enable tree, test_mode buffer)
+     - global route; detailed route started as a trial
+     - as the baseline
+     - -23.5 (14 endpoints)
+     - not routed
+     - -0.089
+     - -25.6 (FF, one scan input), -24.5 (SS)
+     - 2,017 after the tree, 2,098 after global route
+     - 120.8 (flow, global route)
+     - tree 27 min (12 threads), global route 64 min (12 threads)
+     - none
+     - 0, 1,142,049 um
+     - not routed
+     - cells 11,766
+     - 69,607
+     - 77,540 at global route
+     - 57.5% at global route
+   * - One-pass flow for release 1.3: variant D (C, copy fed from a branch net, last balance pass)
+     - tree step; the balance against a global target judged on its tree in a scratch session
+     - as the baseline
+     - not routed
+     - not routed
+     - -0.021 after the tree
+     - -33.4 (FF, one scan input)
+     - 2,466 after the tree
+     - 93.2 (flow, tree); 26.3 before repair with the balance against a global target
+     - tree 46 min (3 threads)
+     - none
+     - not routed
+     - not routed
+     - cells 11,784 after the tree
+     - 69,607
+     - 77,788 after the tree
+     - 57.5% after the tree

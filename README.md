@@ -12,17 +12,24 @@ hardened flat in ASAP7 with OpenROAD-flow-scripts.
 
 ![routed layout](runs/brunnera_sb_routed.png)
 
-Release 1.2 (tag `v1.2`, run record `runs/release_1_2.rst`) adds two ECO
-rounds (commits 678b0f8 and adbe56d) on top of release 1.1's databases (tag
-`v1.1`, record `runs/release_1_1.rst`; release 1.0, tag `v1.0`, record
-`runs/release_1_0.rst`, frozen RTL of commit 72ae4dc). The whole sign-off run
-with `--record` on the fifth round's database (flow of adbe56d) passed every
-check but one item: the pending row of slew, under which nothing failed any
-more (removed in 6e0abf0). `make signoff SIGNOFF_ARGS=--release` on the same build at 6e0abf0 then gave
+Release 1.2 (commit 40ee10d, run record `runs/release_1_2.rst`) is the
+signed-off release: `make signoff SIGNOFF_ARGS=--release` at 6e0abf0 gave
 **SIGNOFF PASS** (29 checks pass; frozen, antenna, rebuilt, levels and faults
-not applicable), and all seven own checks passed: the block is signed off at
-the specification's targets. The die outline is 222.588 x
-186.570 um (41,528 um2), within the locked goal.
+not applicable), and all seven own checks passed. It closed by five ECO rounds
+(commits 678b0f8 and adbe56d on top of release 1.1 at d4efbbd, and release 1.0
+at 0b59926, frozen RTL of commit 72ae4dc), on databases built stage by stage
+across sessions. The die outline is 222.588 x 186.570 um (41,528 um2), within
+the locked goal.
+
+Main has moved on to the flow of release 1.3 (record `runs/one_pass_flow.rst`):
+the clock tree balanced from the root down, the scan enable tree rebuilt from
+the clock leaves with bounded fanout, the two-port SRAMs' write clock ahead of
+the registers so that their write pins need no hold cells, slew repaired with a
+10% margin from placement on, and one ECO round in place of five. It has been
+judged at the tree stage and at global route on copies of one placement; it has
+not yet been rebuilt from an empty `build/`, routed to sign-off or signed off,
+so the figures below remain release 1.2's, and main's own flow carries no
+sign-off verdict yet.
 
 The test command is `make ci` (run by `.ci/run`).
 
@@ -62,7 +69,7 @@ views and is an estimate.
 | slew and capacitance | Liberty's limits | no pin over: worst 291.7 ps at SS, 275.6 at TT, 286.3 at FF (21 pins at FF after the fourth round, 60 after the third, 292 after the first, 834 at SS before the ECO); capacitance passes | signoff `electrical` |
 | clock pin slew at TT | at most 60 ps | 48.1 ps | signoff `clocks` |
 | port registers from the clock mean | 5% of the period (55.6 ps) | 47.9 ps at SS; 77.0 ps after the first round, 66.4 ps before the ECO | signoff `clocks` |
-| `clk_core` skew at SS | aim of 60 ps (closure issue) | 132.7 ps (123.0 before the ECO); the aim is not met | signoff `clocks` |
+| `clk_core` skew at SS | aim of 60 ps | 132.7 ps (123.0 before the ECO); the aim is not met | signoff `clocks` |
 | static IR drop | at most 3% per rail | 1.62% VDD, 1.46% VSS | signoff `ir` |
 | DRC | no class beyond a stock block's | 0 judged markers | signoff `drc` |
 | LVS, placement, grid, macros, routing, power, gatesim, equivalence, crossings, rtl, structure, design, corners, parasitics, constraints, sdc, exceptions, goals | pass | pass | signoff, release run |
@@ -95,18 +102,18 @@ routing without markers, the GDS, setup, hold and slew at every corner in both
 modes, clock slew, the hand-off views and integration reports, and the checks
 above that pass. No pending row is left, and `signoff/pending` was removed.
 
-Not met, and no sign-off check: the `clk_core` skew aim of 60 ps (132.7 ps)
-and the hold cell aim of about 3,000 (3,830). Both need a new run from the
-tree stage on: the kit's larger hold delay cells (HB3xp67, HB4xp67) took a
-third of the hold cells away at the tree and global-route stages on a copy
-(record of release 1.2), and the gated branches of the tree are balanced only
-coarsely. The scan enable tree is still built at placement without a fanout
-bound, so its leaves of 64 to 108 loads came close to the slew limit after
-each full reroute; the fifth round split the ones over 288 ps.
+Not met in release 1.2, and no sign-off check: the `clk_core` skew aim of
+60 ps (132.7 ps) and the hold cell aim of at most 3,000 (3,830). Main's flow
+for release 1.3 acts on both, on the scan enable tree and on the chain of ECO
+rounds. On copies of one placement it reached 2,098 hold cells and no overflow
+at global route, and a tree of 13,409 `clk_core` registers within 26.3 ps at
+SS before repair at placement parasitics (record `runs/one_pass_flow.rst`).
+Those are stage figures, not routed or extracted ones: the release run that
+rebuilds the block from an empty `build/` and signs it off has not been made.
 
 ## Release 1.2
 
-Tag `v1.2`. The hand-off files of release 1.0 (below), rebuilt by `make views`
+Commit 40ee10d. The hand-off files of release 1.0 (below), rebuilt by `make views`
 from the fifth ECO round's database (variant `eco5`); integration report
 summaries in `runs/release_1_2_reports.txt`. Signed off: `make signoff
 SIGNOFF_ARGS=--release` at 6e0abf0 gave SIGNOFF PASS. The file list with sizes
@@ -117,13 +124,13 @@ eight hours at twelve threads).
 
 ## Release 1.1
 
-Tag `v1.1`. The hand-off files of release 1.0 (below), rebuilt by `make views`
+Commit d4efbbd. The hand-off files of release 1.0 (below), rebuilt by `make views`
 from the third ECO round's database (variant `eco3`). Open then: slew; the
 block was not signed off and `signoff run --release` was not run.
 
 ## Release 1.0
 
-Tag `v1.0`. Delivered, built by `make views` and never committed: the GDS
+Commit 0b59926. Delivered, built by `make views` and never committed: the GDS
 (SRAMs and monitor as empty cells), the abstract LEF (supply pins on M9, an
 obstruction on M1 to M9 over the whole outline), Liberty models at SS, TT and
 FF for `func`, the netlist with and without supply connections, the SPEF of
