@@ -6,12 +6,13 @@ set failures {}
 
 # CONSTRAINTS
 # Every name in the committed SDC must match, so any warning while it is read is a failure. OpenSTA warns
-# that the monitor's output pins are not valid start points, yet times their set_max_delay paths from them.
+# that the monitor's output pins are not valid start points and its enable and trim pins not valid
+# endpoints, yet times their set_max_delay and set_min_delay paths from and to them.
 utl::teeStringBegin
 read_sdc constraints/$::env(CHECK_MODE).sdc
 set messages [utl::teeStringEnd]
 foreach line [split $messages "\n"] {
-  if {[regexp {STA-1554.*'u_monitor/} $line]} {
+  if {[regexp {STA-155[14].*'u_monitor/} $line]} {
     continue
   }
   if {[string match {*WARNING*} $line] || [string match {*ERROR*} $line]} {
