@@ -399,3 +399,20 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - 69,607
      - 77,788 after the tree
      - 57.5% after the tree
+   * - One-pass flow for release 1.3: variant E (the flow of cd44f60)
+     - tree step
+     - as the baseline
+     - not routed
+     - not routed
+     - -0.034 after the tree
+     - +7.8 (FF) after the tree
+     - 2,579 after the tree
+     - 117.0 (flow, tree; 30 ps over the 13,409 balanced registers before repair)
+     - tree 57 min (3 threads, shared)
+     - none
+     - not routed
+     - not routed
+     - cells 11,855 after the tree
+     - 69,607
+     - 78,696 after the tree
+     - 57.7% after the tree

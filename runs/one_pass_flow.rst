@@ -225,3 +225,54 @@ What each variant showed:
   ``u_drain.g_decode[1].u_int.uncorrectable``) misses hold by 24 to 38 ps at SS and FF after repair
   (RSZ-0064); its capture leaf arrives 86 ps after the launch leaf. It is left to the balanced tree and the
   ECO round.
+
+The committed flow at the tree stage
+------------------------------------
+
+Variant E is the flow as committed at cd44f60 (cores 12 to 14, three threads, 57 minutes for the tree step,
+shared with other runs). The balance passes printed, over the registers of ``clk_core``'s tree::
+
+   Tree balance pass 0: target 442.6 ps, 354 delay cells on 337 pins, clk_core registers 414.6 to 447.2 ps at the slow corner
+   Tree balance pass 1: target 445.4 ps, 227 delay cells on 227 pins, clk_core registers 416.0 to 448.5 ps at the slow corner
+   Tree balance pass 0: target 490.5 ps, 334 delay cells on 327 pins, clk_core registers 465.8 to 495.4 ps at the slow corner
+
+and the tree step's report after repair::
+
+   setup slow: worst -21.9 ps, total -0.034 ns, 4 failing endpoints
+   hold fast: worst 7.8 ps, total 0.000 ns, 0 failing endpoints
+   cells: 78696 (buffers 10614, inverters 9423, hold buffers 2579, clock tree 3281), taps 6443, fill 0, macros 18
+   cell area 11855 um2, utilization 57.7% (cells, taps and macros over the core of 39779 um2)
+   clock clk_core slow: 13426 registers, insertion mean 480.5 ps, min 378.5, max 495.4, skew 117.0 ps
+   SRAM clock pins slow: 26 pins, from the register mean -130.7 to -25.1 ps
+   clk_core skew slow with the SRAM clock pins at their planned lead: 150.3 ps
+   port registers slow: 2745 registers, farthest from their clock's mean 14.8 ps (u_ingress.a0_data[211]$_DFF_P_/CLK)
+
+The scan hop that missed hold in C and D now passes, and the port registers sit within 14.8 ps of the mean.
+Three things are not yet right:
+
+- The stage report counts 13,426 ``clk_core`` registers, the balance 13,409 (the registers of the tree from
+  the ``clk_core`` port through buffers and gates). The skew of 117.0 ps comes from registers arriving at
+  378.5 ps that the balance does not see; which 17 registers these are, and how the clock reaches them,
+  was not traced.
+- The last pass, after the SRAM feeds and the scan enable tree, needed 334 delay cells and moved the target
+  from 445 to 490 ps: the SRAM clock buffers load the branch nets they tap with up to 150 um of wire. The
+  second pass before it gained nothing (227 cells). In all, about 900 BUFx2 clock cells, 800 more than the
+  baseline's tree, and a cell area of 11,855 um2, above release 1.2's 11,794 um2. A variant F that feeds the
+  SRAMs before the balance and trims their delay cells after it (one pass, then the last pass) was running
+  at the end of this session: its first pass needed 303 cells with the target at 477.9 ps.
+- The SRAM clock leads reached are up to 40 ps off their plan, so the project's measure with the SRAM pins
+  reads 150.3 ps.
+
+Not done
+--------
+
+- No variant has been routed, extracted or signed off. A trial detailed route of C (twelve threads) was
+  running at the end of this session, in its first optimization iteration (28,843 violations after the
+  first pass), and did not finish.
+- The one ECO round has run as far as fill on a tree-stage database with stand-in parasitics only; its
+  routing of the changed nets, the Liberty model check on real views and the new layout picture on a routed
+  database have not run.
+- Scan hops across leaves were not reordered by arrival; with the balanced tree, A had 504 hold cells at
+  scan inputs at global route and E's tree has no hold miss there.
+- Clock power of the delay cells has not been measured.
+- The release run from an empty ``build/`` was not made.

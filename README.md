@@ -106,10 +106,13 @@ Not met in release 1.2, and no sign-off check: the `clk_core` skew aim of
 60 ps (132.7 ps) and the hold cell aim of at most 3,000 (3,830). Main's flow
 for release 1.3 acts on both, on the scan enable tree and on the chain of ECO
 rounds. On copies of one placement it reached 2,098 hold cells and no overflow
-at global route, and a tree of 13,409 `clk_core` registers within 26.3 ps at
-SS before repair at placement parasitics (record `runs/one_pass_flow.rst`).
-Those are stage figures, not routed or extracted ones: the release run that
-rebuilds the block from an empty `build/` and signs it off has not been made.
+at global route (variant C), and with the committed flow (cd44f60) a tree
+whose 13,409 balanced `clk_core` registers arrive within 29.6 ps at SS before
+repair, but 117.0 ps over all 13,426 after repair, with 2,579 hold cells and a
+cell area of 11,855 um2 (record `runs/one_pass_flow.rst`, which lists what is
+not yet right). Those are stage figures, not routed or extracted ones: the
+release run that rebuilds the block from an empty `build/` and signs it off
+has not been made.
 
 ## Release 1.2
 
