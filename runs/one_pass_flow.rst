@@ -272,7 +272,8 @@ Not done
 - The one ECO round has run as far as fill on a tree-stage database with stand-in parasitics only; its
   routing of the changed nets, the Liberty model check on real views and the new layout picture on a routed
   database have not run.
-- Scan hops across leaves were not reordered by arrival; with the balanced tree, A had 504 hold cells at
-  scan inputs at global route and E's tree has no hold miss there.
+- Scan hops across leaves were not reordered by arrival. A, without the balance, had 504 hold cells at scan
+  inputs at global route; E's balanced tree has no hold miss after its repair, and how many of its hold
+  cells sit at scan inputs was not counted.
 - Clock power of the delay cells has not been measured.
 - The release run from an empty ``build/`` was not made.
