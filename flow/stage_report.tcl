@@ -48,6 +48,11 @@ proc vertex_slew {vertex} {
   return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
 }
 
+# Whether a clock pin that OpenSTA names belongs to a macro (an SRAM) rather than to a register.
+proc is_macro_pin {name} {
+  return [[[sta::sta_to_db_inst [[get_pins $name] instance]] getMaster] isBlock]
+}
+
 proc is_register {master} {
   return [regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]
 }
@@ -175,7 +180,11 @@ proc stage_report {stem corners {details 1}} {
   # CLOCKS
   set clocks [dict create]
   foreach clock {clk_core clk_reg} {
-    set registers [register_clocks $clock $corners]
+    # OpenSTA counts an SRAM's clock pin among the register clock pins. The register figures leave the SRAMs
+    # out; they follow on lines of their own, at their planned lead.
+    set clock_pins [register_clocks $clock $corners]
+    set registers [dict filter $clock_pins script {name times} {expr {![is_macro_pin $name]}}]
+    set macro_count [expr {[dict size $clock_pins] - [dict size $registers]}]
     dict set clocks $clock $registers
     foreach corner $corners {
       set values [lmap {name times} $registers {dict get $times $corner}]
@@ -184,6 +193,12 @@ proc stage_report {stem corners {details 1}} {
       lappend lines [format "clock %s %s: %d registers, insertion mean %.1f ps, min %.1f, max %.1f, skew %.1f ps, worst clock pin slew over the loaded corners %.1f ps" \
         $clock $corner [llength $values] $centre [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [tcl::mathfunc::max {*}$slews]]
+      if {$macro_count} {
+        set all [lmap {name times} $clock_pins {dict get $times $corner}]
+        lappend lines [format "clock %s %s with the %d SRAM clock pins that OpenSTA counts as register clock pins: min %.1f, max %.1f, spread %.1f ps" \
+          $clock $corner $macro_count [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+          [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+      }
       if {$clock eq "clk_core"} {
         set sram_offsets {}
         set sram_planned {}

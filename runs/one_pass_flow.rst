@@ -251,17 +251,34 @@ The scan hop that missed hold in C and D now passes, and the port registers sit 
 Three things are not yet right:
 
 - The stage report counts 13,426 ``clk_core`` registers, the balance 13,409 (the registers of the tree from
-  the ``clk_core`` port through buffers and gates). The skew of 117.0 ps comes from registers arriving at
-  378.5 ps that the balance does not see; which 17 registers these are, and how the clock reaches them,
-  was not traced.
+  the ``clk_core`` port through buffers and gates). The 17 that the balance does not see are not registers:
+  they are the SRAMs' read clock pins (``rclk`` of the nine two-port SRAMs, ``clk`` of the eight single-port
+  ones), which OpenSTA lists among ``all_registers -clock_pins`` because the SRAM views model them as
+  sequential. A walk of E's tree database from each early clock pin to the ``clk_core`` port (a scratch
+  script in the session of the next section) found all 17 on SRAM masters, from 378.5 ps
+  (``u_data.u_bank[3].u_sram.u_macro/rclk``) to 438.6 ps. The stage report therefore mixed the SRAM pins,
+  at their raw arrival, into the register figure, and counted them a second time, at their planned lead,
+  in the project's measure. Commit "Stage report: the register clock figures leave out the SRAM clock
+  pins" separates them; on E's tree database (placement parasitics, the report script alone rerun) it
+  prints::
+
+     clock clk_core slow: 13409 registers, insertion mean 480.5 ps, min 465.8, max 495.4, skew 29.7 ps
+     clock clk_core slow with the 17 SRAM clock pins that OpenSTA counts as register clock pins: min 378.5, max 495.4, spread 117.0 ps
+     SRAM clock pins slow: 26 pins, from the register mean -130.7 to -25.2 ps
+     clk_core skew slow with the SRAM clock pins at their planned lead: 110.3 ps
+
+  So after repair the registers of E's tree arrive within 29.7 ps at SS; the project's measure is set by the
+  SRAM clock pins, whose leads miss the plan by up to about 60 ps (the read clocks of four two-port SRAMs
+  arrive about 100 ps before the mean, against a planned 40 ps).
 - The last pass, after the SRAM feeds and the scan enable tree, needed 334 delay cells and moved the target
   from 445 to 490 ps: the SRAM clock buffers load the branch nets they tap with up to 150 um of wire. The
   second pass before it gained nothing (227 cells). In all, about 900 BUFx2 clock cells, 800 more than the
   baseline's tree, and a cell area of 11,855 um2, above release 1.2's 11,794 um2. A variant F that feeds the
   SRAMs before the balance and trims their delay cells after it (one pass, then the last pass) was running
   at the end of this session: its first pass needed 303 cells with the target at 477.9 ps.
-- The SRAM clock leads reached are up to 40 ps off their plan, so the project's measure with the SRAM pins
-  reads 150.3 ps.
+- The SRAM clock leads reached are up to about 60 ps off their plan, so the project's measure with the SRAM
+  pins reads 110.3 ps (150.3 ps as the committed report script printed it, with the SRAM pins counted
+  twice).
 
 Not done
 --------
