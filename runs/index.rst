@@ -407,7 +407,7 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - -0.034 after the tree
      - +7.8 (FF) after the tree
      - 2,579 after the tree
-     - 117.0 (flow, tree; 30 ps over the 13,409 balanced registers before repair)
+     - 29.7 over the 13,409 registers after repair (flow, tree; the 117.0 that the report of cd44f60 printed mixed in the 17 SRAM read clock pins)
      - tree 57 min (3 threads, shared)
      - none
      - not routed
