@@ -66,12 +66,12 @@ the models and the bench follow the review's rows.
      - A two-port SRAM's clock pins (50 fF) on a flop leaf break the 60 ps clock slew limit and move port registers out of their window.
      - medium
      - The SRAM clock pins are fed after the tree from the register tree through buffers of their own.
-     - first full pass: after the tree the 26 SRAM clock pins arrive 84.4 ps early to 4.6 ps late against the registers' mean at SS, with a worst slew of 53.3 ps over both corners, and no flop shares their nets. Release 1.0 run, routed and extracted before the ECO: 63.7 to 9.0 ps early at SS, 37.2 ps early to 3.8 ps late at FF, worst slew 53.9 ps. Release 1.0 after the ECO round (flow's report with its own extraction): 65.2 to 8.8 ps early at SS, 38.7 ps early to 0.2 ps late at FF, worst slew 53.9 ps; sign-off's clock pin slew at TT 47.5 ps. Release 1.1, after the second and third ECO rounds (clock wires kept): sign-off's clock pin slew at TT 48.2 and 48.3 ps, port registers within 47.5 ps of the mean; the SRAM clock pins were not re-read. Release 1.2, after the fourth and fifth ECO rounds (clock wires kept): clock pin slew at TT 48.2 and 48.1 ps, port registers within 47.7 and 47.9 ps of the mean at SS; the SRAM clock pins were not re-read One-pass flow for release 1.3 (tree stage): the write clock on a buffer of its own 90 ps ahead of the mean took the hold cells at the SRAM write pins from 1,126 (release 1.2) to 119 at global route; the leads reached are still up to 25 ps off their plan.
+     - first full pass: after the tree the 26 SRAM clock pins arrive 84.4 ps early to 4.6 ps late against the registers' mean at SS, with a worst slew of 53.3 ps over both corners, and no flop shares their nets. Release 1.0 run, routed and extracted before the ECO: 63.7 to 9.0 ps early at SS, 37.2 ps early to 3.8 ps late at FF, worst slew 53.9 ps. Release 1.0 after the ECO round (flow's report with its own extraction): 65.2 to 8.8 ps early at SS, 38.7 ps early to 0.2 ps late at FF, worst slew 53.9 ps; sign-off's clock pin slew at TT 47.5 ps. Release 1.1, after the second and third ECO rounds (clock wires kept): sign-off's clock pin slew at TT 48.2 and 48.3 ps, port registers within 47.5 ps of the mean; the SRAM clock pins were not re-read. Release 1.2, after the fourth and fifth ECO rounds (clock wires kept): clock pin slew at TT 48.2 and 48.1 ps, port registers within 47.7 and 47.9 ps of the mean at SS; the SRAM clock pins were not re-read. One-pass flow for release 1.3 (tree stage): the write clock on a buffer of its own 90 ps ahead of the mean took the hold cells at the SRAM write pins from 1,126 (release 1.2) to 119 at global route; the leads reached are still up to 25 ps off their plan. First rebuild of release 1.3 from an empty build (b344207), after the tree at SS: the SRAM clock pins 135.9 to 14.0 ps before the register mean (read clocks up to 71.9 ps before it where 40 ps was planned, write clocks up to 135.9 ps where 90 ps was planned), 143.4 to 18.3 ps at global route; not yet read routed or extracted.
    * - R11
      - The cell estimate leaves out about 15,900 repair buffers, so the routed utilization and count are higher than planned.
      - medium
      - The die is sized from the synthesized netlist with scan, channel area is kept, and synthesized and routed counts are reported apart.
-     - first full pass: 69,625 cells synthesized at 53.99% utilization, 85,082 after the tree (10,867 hold buffers, 2,358 clock tree cells) at 58.4%. Closure bundle to global route: 79,233 after the tree (4,893 hold cells). Release 1.0 run: 69,607 synthesized, 77,845 after the tree (3,484 hold cells, 2,310 clock tree cells) at 57.1%, 78,058 routed at 57.2% before the ECO, 78,254 logic cells after the ECO round (3,712 hold cells, 92 new slew buffers). Release 1.1: 78,475 after the second ECO round (3,809 hold cells) and 78,560 after the third (3,826 hold cells). Release 1.2: 78,676 after the fourth ECO round (3,829 hold cells) and 78,720 after the fifth (3,830 hold cells, 57.6% utilization); with the larger hold delay cells freed, a copy from placement had 2,448 hold cells at global route against 3,610 One-pass flow for release 1.3 (variant C, global route): 77,540 cells, 2,098 hold cells, 57.5%.
+     - first full pass: 69,625 cells synthesized at 53.99% utilization, 85,082 after the tree (10,867 hold buffers, 2,358 clock tree cells) at 58.4%. Closure bundle to global route: 79,233 after the tree (4,893 hold cells). Release 1.0 run: 69,607 synthesized, 77,845 after the tree (3,484 hold cells, 2,310 clock tree cells) at 57.1%, 78,058 routed at 57.2% before the ECO, 78,254 logic cells after the ECO round (3,712 hold cells, 92 new slew buffers). Release 1.1: 78,475 after the second ECO round (3,809 hold cells) and 78,560 after the third (3,826 hold cells). Release 1.2: 78,676 after the fourth ECO round (3,829 hold cells) and 78,720 after the fifth (3,830 hold cells, 57.6% utilization); with the larger hold delay cells freed, a copy from placement had 2,448 hold cells at global route against 3,610. One-pass flow for release 1.3 (variant C, global route): 77,540 cells, 2,098 hold cells, 57.5%. First rebuild of release 1.3 (b344207), global route: 78,604 cells, 2,456 hold cells, 57.7%.
    * - S1
      - A fill disturbs the set of a drain between read and compare; the drain misses, frees its slot, and a refill from memory brings back an older version of a cached dirty line.
      - high

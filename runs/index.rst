@@ -416,3 +416,20 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - 69,607
      - 78,696 after the tree
      - 57.7% after the tree
+   * - Release 1.3: first rebuild from an empty build (commit b344207)
+     - routed and reported; the ECO round running when the session landed; views and sign-off not reached
+     - -5.4 after the tree (flow)
+     - -13.7 (5)
+     - -48.6 (112) routed, sign-off's extraction, before the ECO
+     - -0.029 at global route
+     - +8.2 (FF) at global route; -20.9 (37) routed
+     - 2,456 at global route and routed
+     - 38.4 over the 13,409 registers after the tree (fixed report on a copy); project's measure 71.9
+     - synthesis 3 min, floorplan 3, placement 13, tree 29, global route 106, detailed route 171, fill and final report 7 (twelve threads)
+     - one, running when the session landed
+     - none (1,130,886 um)
+     - 0 router violations (964,069 um, 960,552 vias)
+     - cells 11,854 at global route
+     - 69,625 (Yosys's count; sign-off's count not reached)
+     - 78,604 at global route
+     - 57.7% at global route

@@ -293,4 +293,5 @@ Not done
   inputs at global route; E's balanced tree has no hold miss after its repair, and how many of its hold
   cells sit at scan inputs was not counted.
 - Clock power of the delay cells has not been measured.
-- The release run from an empty ``build/`` was not made.
+- The release run from an empty ``build/`` was not made in this session; the first attempt, at b344207, has
+  its own record (``runs/rebuild_1_3_first.rst``).

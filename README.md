@@ -25,11 +25,16 @@ Main has moved on to the flow of release 1.3 (record `runs/one_pass_flow.rst`):
 the clock tree balanced from the root down, the scan enable tree rebuilt from
 the clock leaves with bounded fanout, the two-port SRAMs' write clock ahead of
 the registers so that their write pins need no hold cells, slew repaired with a
-10% margin from placement on, and one ECO round in place of five. It has been
-judged at the tree stage and at global route on copies of one placement; it has
-not yet been rebuilt from an empty `build/`, routed to sign-off or signed off,
-so the figures below remain release 1.2's, and main's own flow carries no
-sign-off verdict yet.
+10% margin from placement on, and one ECO round in place of five. Its first
+rebuild from an empty `build/` (commit b344207, record
+`runs/rebuild_1_3_first.rst`) routed the block with no router violation
+(964,069 um) with 2,456 hold cells; setup was -13.7 ps at SS at global route
+and -48.6 ps routed (sign-off's extraction, before the ECO), hold -20.9 ps at
+FF, seven pins over 320 ps. It took 5 h 40 min to reach the ECO round, the
+global route's repairs (1 h 31 min) and detailed routing (2 h 51 min) taking
+most of it, and it did not reach the views or sign-off before this session
+landed. Release 1.3 is therefore not signed
+off, and the figures below remain release 1.2's.
 
 The test command is `make ci` (run by `.ci/run`).
 
@@ -105,14 +110,18 @@ above that pass. No pending row is left, and `signoff/pending` was removed.
 Not met in release 1.2, and no sign-off check: the `clk_core` skew aim of
 60 ps (132.7 ps) and the hold cell aim of at most 3,000 (3,830). Main's flow
 for release 1.3 acts on both, on the scan enable tree and on the chain of ECO
-rounds. On copies of one placement it reached 2,098 hold cells and no overflow
-at global route (variant C), and with the committed flow (cd44f60) a tree
-whose 13,409 balanced `clk_core` registers arrive within 29.6 ps at SS before
-repair, but 117.0 ps over all 13,426 after repair, with 2,579 hold cells and a
-cell area of 11,855 um2 (record `runs/one_pass_flow.rst`, which lists what is
-not yet right). Those are stage figures, not routed or extracted ones: the
-release run that rebuilds the block from an empty `build/` and signs it off
-has not been made.
+rounds. In its first rebuild from an empty `build/` (b344207): 2,456 hold
+cells at global route; the 13,409 `clk_core` registers within 38.4 ps at SS
+after the tree, but the SRAM read clocks up to 71.9 ps before the mean
+against a planned 40 ps, so the project's measure with the SRAM pins reads
+71.9 ps; cell area 11,854 um2 at global route, 60 um2 over release 1.2's. These
+are stage figures with estimated parasitics, not routed, extracted or signed-off
+ones. The 117.0 ps that an earlier stage report gave for the registers mixed in
+the SRAM read clock pins, which OpenSTA lists among the register clock pins
+(fixed in 30b57c1). Open for release 1.3: a rebuild within five hours (the
+global route's repairs and detailed routing), the ECO round, views, Liberty
+model check and layout picture on a routed database, the SRAM clock leads, the
+power split, and the reorder of scan hops across leaves.
 
 ## Release 1.2
 
