@@ -3,6 +3,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# SKEW BETWEEN THE CLOCK PINS
+# The chip may bring the clk_core and clk_reg pins up to 20 ps apart either way, so paths between the two
+# domains carry that skew on top of the uncertainty of 33 ps for setup and 8 ps for hold.
+set pin_skew 20
+foreach {launch capture} {clk_core clk_reg clk_reg clk_core} {
+  set_clock_uncertainty -setup [expr {33 + $pin_skew}] -from $launch -to $capture
+  set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from $launch -to $capture
+}
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -164,6 +164,8 @@ module sb_drain_pipe (
   logic [127:0]  fill_int_word_clean;
   logic [63:0]   fill_own_word;
   logic [63:0]   fill_own_word_clean;
+  logic          int_lookup;         // D3 holds a lookup of that cache
+  logic          own_lookup;
   logic          reads_int;
   logic          reads_own;
   logic          fill_corrected;
@@ -716,10 +718,13 @@ module sb_drain_pipe (
 
   // EVENTS AND ERROR LOG
   // The ways of a cache that this lookup did not read still show an older word, so they are left
-  // out of the corrected count.
+  // out of the corrected count. An install or a conversion that finds no way to use comes round
+  // again, so its words are counted only in the attempt that writes.
   assign ev_drain = transfer_valid;
-  assign reads_int = d3_drain | (d3_install & ~d3_own);
-  assign reads_own = d3_drain | d3_own;
+  assign int_lookup = d3_drain | ((d3_install | d3_convert) & ~d3_own);
+  assign own_lookup = d3_drain | ((d3_install | d3_convert) & d3_own);
+  assign reads_int = d3_drain | (op_write & ~d3_own);
+  assign reads_own = d3_drain | (op_write & d3_own);
   assign fill_corrected = d3_own ? fill_own_corrected : fill_int_corrected;
 
   always_ff @(posedge clk) begin
@@ -736,7 +741,7 @@ module sb_drain_pipe (
       ev_miss           <= miss;
       ev_drop           <= drop_own | drop_ecc | drop_version;
       ev_version        <= (send & new_version[35]) | drop_version;
-      ev_corrected      <= (reads_int & |int_corrected) | (reads_own & |own_corrected) | (d3_install & fill_corrected);
+      ev_corrected      <= (reads_int & |int_corrected) | (reads_own & |own_corrected) | (fill_done_valid & fill_corrected);
       ev_own_error      <= drop_own;
       ev_ecc_error      <= drop_ecc | replaced_broken;
       ev_protocol_error <= mac_protocol_error | fill_protocol_error | cmd_protocol_error;
@@ -753,8 +758,8 @@ module sb_drain_pipe (
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !(d3_install && already));
-  assert property (@(posedge clk) disable iff (!rst_n) (int_hit & (int_hit - 4'd1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (own_hit & (own_hit - 4'd1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !int_lookup || (int_hit & (int_hit - 4'd1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !own_lookup || (own_hit & (own_hit - 4'd1)) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'd4);
   assert property (@(posedge clk) disable iff (!rst_n) !(pick_valid && op_go));
   assert property (@(posedge clk) disable iff (!rst_n) !(pick_enable && (d2_install || d2_convert)));

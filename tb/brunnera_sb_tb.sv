@@ -1810,6 +1810,7 @@ module brunnera_sb_tb;
     logic [33:0] z;
     logic [33:0] victim;
     logic [33:0] lines [6];
+    logic [31:0] corrected;
     longint since;
     int count;
 
@@ -1856,7 +1857,10 @@ module brunnera_sb_tb;
     u_engine.ready_low = 1'b0;
     wait_quiet("fills under a held drain");
 
-    // A fill while every way of its set is held by a drain in flight
+    // A fill while every way of its set is held by a drain in flight. Its word has one wrong bit, and
+    // the install that waits and retries counts once.
+    register_read(REG_CORRECTED, corrected);
+    u_memory.inject(KIND_INTEGRITY, set_base + 34'(4 << 8), 40, -1);
     u_engine.hold_macs = 1'b1;
     for (int i = 0; i < 4; i++) begin
       post(set_base + 34'(i << 8), 10'd1, FULL);
@@ -1866,6 +1870,7 @@ module brunnera_sb_tb;
     wait_cycles(80);
     u_engine.hold_macs = 1'b0;
     wait_quiet("fill into a fully held set");
+    expect_register(REG_CORRECTED, corrected + 32'd1, '1, "fill into a fully held set, one corrected install");
 
     // Back-pressured evicts, then writes to the victims' lines
     set_base = 34'h0_0a00_0022;
