@@ -115,11 +115,12 @@ mean arrival at the registers to that of ``clk_core``.
 
 - Skew between the two clock pins adds to the setup and the hold of each
   path between the domains. Those paths lie inside the block, so the timing
-  models do not show them. The chip must keep the skew between the pins below
-  the smallest setup slack and the smallest hold slack of those paths at each
-  corner, as the Release 1.0 run record gives them.
-- The clock uncertainty of the constraints (33 ps for setup, 8 ps for hold)
-  is the specification's. None of it is set aside for skew between the pins.
+  models do not show them. The chip must keep the two pins within 20 ps of
+  each other, either way, at every corner. The constraints add these 20 ps to
+  the uncertainty of every path between the domains (53 ps for setup and
+  28 ps for hold), and the block is closed with them.
+- The clock uncertainty within one clock (33 ps for setup, 8 ps for hold) is
+  the specification's. None of it is set aside for skew between the pins.
 - Port budgets count from the block's mean clock arrival at its registers.
   The chip's clock tree must therefore balance each clock pin as a sink with
   the block's insertion delay, so that the chip's registers beside the block
@@ -150,12 +151,15 @@ Resets
 - When ``rst_core_n`` is asserted, the engine and the memory controller of the
   channel must drop every transaction they hold for the block, including an
   evict whose request was taken and whose word was not, and ``rst_core_n``
-  must stay low until both have done so. The block discards a MAC or fill
-  that arrives afterwards for a request made before the reset, and flags it
-  as a protocol error.
+  must stay low until both have done so. A MAC or fill on a tag or buffer
+  number that is not outstanding is discarded and flagged as a protocol
+  error; one on a number that is outstanding again is taken as that
+  request's.
 - For 256 cycles after the core reset ends, the block clears its tag caches
   and keeps ``wb_ready``, ``cmd_ready``, ``mac_ready`` and ``mem_fill_ready``
-  low.
+  low. The four readies rise together in the 258th cycle after the one in
+  which ``rst_core_n`` rises (the 256th in test mode, where the synchronizer
+  is bypassed).
 - A register reset alone leaves core traffic running (Brunnera-SB interface,
   Resets).
 

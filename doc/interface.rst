@@ -299,7 +299,7 @@ asserted, even between edges.
    * - ``reg_irq``
      - out
      - 1
-     - interrupt, high while any enabled cause is set
+     - interrupt, registered on ``clk_reg``: follows 'any enabled cause set' from the first ``clk_reg`` edge after the causes or ``IRQ_ENABLE`` change
 
 The AXI4-Lite protection signals are not used and are left out of the port
 list.
@@ -310,7 +310,8 @@ Write-back channel
 A line is taken in every cycle in which ``wb_valid`` and ``wb_ready`` are
 high. ``wb_ready`` is high while a line taken in that cycle is sure to find an
 entry, counting every line taken before it as a new entry, so a burst of 32
-distinct lines into an empty buffer is taken at one line a cycle.
+distinct lines into an empty buffer is taken at one line a cycle. With nothing
+leaving, the table fills to all ``ENTRIES`` entries before ``wb_ready`` falls.
 
 A write whose address and key match an entry that is still open for merging
 is merged into it: its bytes under ``wb_mask`` replace the entry's, and the
@@ -319,10 +320,11 @@ that an entry holds that is already closed, takes a new entry. Lines of one
 address leave in the order in which their entries were made, whatever their
 keys.
 
-An entry closes to merging when it is picked for a drain. A write is matched
-against the entries one cycle after it is taken, so a write taken at least one
-cycle before the pick is part of the drained line and a write taken in the
-cycle of the pick or later takes a new entry. When the line leaves without
+An entry closes to merging when it is picked for a drain, and stays closed if
+that drain misses, so a later write of the line takes a new entry behind it.
+A write is matched against the entries one cycle after it is taken, so a write
+taken at least one cycle before the pick is part of the drained line and a
+write taken in the cycle of the pick or later takes a new entry. When the line leaves without
 waiting, the pick is four cycles before the cycle in which ``eng_valid`` rises
 with it. A write with an all-zero mask is handled like any other and changes
 no byte.
@@ -358,7 +360,10 @@ stored word is left as it is, so every later drain of that line is dropped
 as well.
 
 Ownership rule: the ownership word of the line's page must be valid, and
-either shared or private to the line's key.
+either shared or private to the line's key. The ownership rule is applied
+first: a line that its cached page word refuses is dropped with cause 1 and
+sets ``own_error`` alone, with no fill requested and no miss counted, whatever
+its integrity word and version.
 
 MAC return channel
 ------------------
@@ -465,7 +470,8 @@ Commands
 --------
 
 One command is in progress at a time. ``cmd_ready`` is low from the cycle
-after a command is taken until the cycle after its ``cmd_done``.
+after a command is taken and high again in the cycle after the one in which
+``cmd_done`` is high.
 
 A key fence (op 0) completes only when no line of key ``cmd_key`` that was
 taken before or in the same cycle as the fence is still in the block: not in an
@@ -501,7 +507,8 @@ the next cycle and holds until ``reg_bready``. ``reg_arready`` rises for one
 cycle in the cycle after ``reg_arvalid`` is seen, the read returns the values
 from before that handshake edge, and ``reg_rvalid`` rises in the next cycle
 and holds until ``reg_rready``. A new access of either kind starts only after
-the previous response of that kind has been taken.
+the previous response of that kind has been taken. Its valids are seen from
+the first ``clk_reg`` edge after the one at which that response is taken.
 
 Counters, the error log and the interrupt causes are kept on ``clk_core`` and
 are read as they stand at the read. A write that acts on the core (a clear of
@@ -524,7 +531,7 @@ are read as they stand at the read. A write that acts on the core (a clear of
      - ``CTRL``
      - RW
      - 0x00008000
-     - bit 0 monitor enable, bits 15:8 monitor trim
+     - bit 0 monitor enable, bits 15:8 monitor trim. Bits not listed read 0 and ignore writes.
    * - 0x08
      - ``IRQ_STATUS``
      - RW1C
@@ -534,7 +541,7 @@ are read as they stand at the read. A write that acts on the core (a clear of
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - one enable a cause, same bits
+     - one enable a cause, same bits. Bits not listed read 0 and ignore writes.
    * - 0x10
      - ``ERR_ADDR``
      - RO
@@ -564,7 +571,7 @@ are read as they stand at the read. A write that acts on the core (a clear of
      - ``DRAINED``
      - RO
      - 0
-     - lines sent to the engine
+     - lines taken by the engine, counted at the transfer
    * - 0x2C
      - ``MISSES``
      - RO
@@ -622,10 +629,13 @@ evict, clears the counters, the error log and the interrupt causes, and
 cancels a command in progress without ``cmd_done``. After release the block
 clears the valid bits of every cached word in a sweep of 256 cycles, during
 which ``wb_ready``, ``cmd_ready``, ``mac_ready`` and ``mem_fill_ready`` stay
-low. A write-back offered in the first cycle after the sweep is taken. The
-engine and the memory controller must drop what they hold of this block when
-its core is reset. A MAC or fill returned after the reset for a request made
-before it is discarded as not outstanding.
+low. The four readies rise together in the 258th cycle after the one in which
+``rst_core_n`` rises (the 256th in test mode, where the synchronizer is
+bypassed), and a write-back offered in that cycle is taken. Dirty cached words
+are discarded, not evicted, so memory keeps each word as it was last evicted.
+The engine and the memory controller must drop what they hold of this block
+when its core is reset. No MAC or fill for a request made before the reset may
+arrive after it.
 
 Register reset (``rst_reg_n`` low) ends any register access without a
 response, returns ``CTRL`` and ``IRQ_ENABLE`` to their reset values (so the
@@ -729,7 +739,7 @@ Each row gives the outcome at the ports and, where one exists, the bench case
      - the command is cancelled without ``cmd_done``
      -
    * - MAC or fill returned after a core reset for a request made before it
-     - taken and discarded as not outstanding, and sets ``protocol_error`` (so does a fill on a buffer number that is not outstanding)
+     - not allowed (see Resets); a MAC or fill on a tag or buffer number that is not outstanding is discarded and sets ``protocol_error``
      - core_reset: a MAC from before the reset is not outstanding
    * - core reset during a register read of a counter
      - the read completes and returns the value at that cycle, possibly 0

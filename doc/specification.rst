@@ -267,7 +267,7 @@ Accept path
 sure to find an entry, counting the lines already taken that have not reached
 A1. A merge frees nothing in advance, so the count assumes every line makes
 an entry, and a burst of distinct lines into an empty table is taken at one
-per cycle until the table is nearly full.
+per cycle until all ``ENTRIES`` entries are in use or claimed.
 
 Entry state
 -----------
@@ -534,7 +534,12 @@ arrivals again. A register later than the target stays as it is.
 
 ``clk_reg`` serves under a hundred registers, so a chain of BUFx2 at its root
 brings its mean arrival to that of ``clk_core`` (within 10 ps at SS), and
-paths between the two domains see only the skew of the trees. The
+paths between the two domains see only the skew of the trees and that of the
+two pins. The pins lie within 12 um of each other on the south edge, so the
+chip can feed both from one branch of its tree. We budget 20 ps between them
+(under 2% of the core period): the constraints add it to the setup and hold
+uncertainty of every path between the domains, and the integration notes hold
+the chip to it. The
 ``clk_reg`` reset synchronizer is placed with the register port's registers
 before global placement, so the tree reaches it with the rest of its domain.
 
