@@ -214,6 +214,9 @@ ci-flow: place-report
 	$(ODB_PYTHON) tests/cases/port_register_far.py $(RESULTS) $(FAULTS)/port_register_far
 	$(call caught,port_register_far,$(PYTHON) scripts/check_floorplan.py --results $(FAULTS)/port_register_far \
 	  --config flow/config.mk)
+	$(MAKE) --no-print-directory own-check-clock-pin-skew LATEST_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SPEF=
+	$(call caught,clock_pin_skew_missing,CHECK_SDC=tests/cases/clock_pin_skew_missing.sdc \
+	  CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_MODE=func CHECK_CORNER=slow $(CLOCK_SKEW_CHECK))
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
@@ -224,7 +227,7 @@ SIGNOFF_CPUS ?= 8-14
 SIGNOFF_THREADS ?= 6
 SIGNOFF = taskset -c $(SIGNOFF_CPUS) signoff run signoff/brunnera_sb.toml -j $(SIGNOFF_THREADS)
 
-.PHONY: ci ci-function ci-early model-test model
+.PHONY: ci ci-function ci-early ci-reset model-test model
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -237,10 +240,23 @@ model-test:
 ci-early: ci-flow
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
 
+# The four-state reset run and its planted faults.
+ci-reset:
+	$(MAKE) --no-print-directory own-check-reset-x
+	@rm -rf $(FAULTS)/idle_corrected $(FAULTS)/idle_hit_assertion && mkdir -p $(FAULTS)
+	mkdir -p $(FAULTS)/idle_corrected && cp -r rtl $(FAULTS)/idle_corrected/
+	patch -d $(FAULTS)/idle_corrected -p1 < tests/cases/reset_x_idle_corrected.patch
+	$(call caught,reset_x_idle_corrected,$(CHECK_RUN) $(PYTHON) scripts/reset_x.py --root $(FAULTS)/idle_corrected \
+	  --work $(FAULTS)/reset_x_idle_corrected)
+	mkdir -p $(FAULTS)/idle_hit_assertion && cp -r rtl $(FAULTS)/idle_hit_assertion/
+	patch -d $(FAULTS)/idle_hit_assertion -p1 < tests/cases/reset_x_idle_hit_assertion.patch
+	$(call caught,reset_x_idle_hit_assertion,$(CHECK_RUN) $(PYTHON) scripts/reset_x.py \
+	  --root $(FAULTS)/idle_hit_assertion --work $(FAULTS)/reset_x_idle_hit_assertion)
+
 # The README's test command: the flow and the function checks run side by side on separate cores.
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-early ci-function
-	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory model-test ci-reset
 
 # PROTOCOL MODELS
 # Run outside CI. Each verifier runs on four pinned cores and must finish within five minutes.
@@ -282,7 +298,7 @@ LATEST_DB = $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.o
 # Extracted parasitics are read only with the routed database, and earlier ones are timed with estimated wires.
 CHECK_SPEF = $(if $(filter $(ROUTED_DB),$(LATEST_DB)),$(wildcard $(RESULTS)/6_final.spef))
 
-OWN_CHECKS = scan-shift reset-x vt-share routed-floorplan monitor-keepout monitor-ir droop-delay liberty-model
+OWN_CHECKS = scan-shift reset-x vt-share routed-floorplan monitor-keepout monitor-ir droop-delay liberty-model clock-pin-skew
 
 .PHONY: own-checks own-check-faults $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -347,6 +363,27 @@ liberty-check:
 	done; \
 	exit $$status
 
+# The uncertainty between clk_core and clk_reg, with the chip's pin skew, and the slack of the paths between
+# them, in each mode and corner in a session of its own (scripts/check_clock_pin_skew.tcl).
+CLOCK_SKEW_CHECK = $(CHECK_RUN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clock_pin_skew.tcl
+CLOCK_SKEW_WORK = $(CHECK_WORK)/clock_pin_skew
+
+own-check-clock-pin-skew:
+	@mkdir -p $(CLOCK_SKEW_WORK); status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    log=$(CLOCK_SKEW_WORK)/$${mode}_$$corner.log; \
+	    CHECK_DB=$(LATEST_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      $(CLOCK_SKEW_CHECK) > $$log 2>&1; code=$$?; \
+	    grep '^PASS\|^FAIL' $$log; \
+	    if [ $$code -ne 0 ]; then \
+	      status=1; \
+	      grep -q '^FAIL' $$log || echo "FAIL cannot run: the $$mode $$corner check stopped with status $$code, see $$log"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
 # PLANTED FAULTS
 # Each own check must fail on its fault in tests/cases, by a miss and not by an input that it cannot run.
 # The database faults are copies of the latest database.
@@ -369,6 +406,16 @@ own-check-faults:
 	patch -d $(FAULTS)/lost_reset -p1 < tests/cases/reset_x_lost_state_reset.patch
 	$(call caught,reset_x_lost_state_reset,$(CHECK_RUN) $(PYTHON) scripts/reset_x.py --root $(FAULTS)/lost_reset \
 	  --work $(FAULTS)/reset_x)
+	mkdir -p $(FAULTS)/idle_corrected && cp -r rtl $(FAULTS)/idle_corrected/
+	patch -d $(FAULTS)/idle_corrected -p1 < tests/cases/reset_x_idle_corrected.patch
+	$(call caught,reset_x_idle_corrected,$(CHECK_RUN) $(PYTHON) scripts/reset_x.py --root $(FAULTS)/idle_corrected \
+	  --work $(FAULTS)/reset_x)
+	mkdir -p $(FAULTS)/idle_hit_assertion && cp -r rtl $(FAULTS)/idle_hit_assertion/
+	patch -d $(FAULTS)/idle_hit_assertion -p1 < tests/cases/reset_x_idle_hit_assertion.patch
+	$(call caught,reset_x_idle_hit_assertion,$(CHECK_RUN) $(PYTHON) scripts/reset_x.py \
+	  --root $(FAULTS)/idle_hit_assertion --work $(FAULTS)/reset_x)
+	$(call caught,clock_pin_skew_missing,CHECK_SDC=tests/cases/clock_pin_skew_missing.sdc CHECK_DB=$(LATEST_DB) \
+	  CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=func CHECK_CORNER=slow $(CLOCK_SKEW_CHECK))
 	$(call caught,vt_share_over,$(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_over.v)
 	$(ODB_PYTHON) tests/cases/routed_floorplan_faults.py $(LATEST_DB) $(FAULTS)/routed_floorplan.odb
 	$(call caught,routed_floorplan_faults,$(CHECK_RUN) $(PYTHON) scripts/check_routed_floorplan.py \

@@ -17,11 +17,26 @@ module reset_x_tb;
     end
   end
 
-  // REGISTER READ
-  reg        reg_arvalid = 1'b0;
-  reg  [7:0] reg_araddr = 8'h00;
-  wire       reg_arready;
-  wire       reg_rvalid;
+  // REGISTER PORT
+  reg         reg_awvalid = 1'b0;
+  reg  [7:0]  reg_awaddr = 8'h00;
+  reg         reg_wvalid = 1'b0;
+  reg  [31:0] reg_wdata = 32'h0000_0000;
+  reg  [3:0]  reg_wstrb = 4'h0;
+  reg         reg_arvalid = 1'b0;
+  reg  [7:0]  reg_araddr = 8'h00;
+  wire        reg_arready;
+  wire        reg_rvalid;
+  wire [31:0] reg_rdata;
+
+  localparam [7:0] IRQ_STATUS = 8'h08;
+  localparam [7:0] IRQ_ENABLE = 8'h0c;
+  localparam [7:0] STATUS = 8'h1c;
+  localparam [7:0] CORRECTED = 8'h34;
+
+  // Every cause but droop. The monitor model raises its droop alarm from its trace whether enabled or not,
+  // and a set droop cause would drive reg_irq to 1 and hide an unknown cause behind it.
+  localparam [31:0] CAUSES_ENABLED = 32'h0000_002f;
 
   // CONTROL OUTPUTS
   wire wb_ready;
@@ -94,13 +109,13 @@ module reset_x_tb;
     .cmd_owner       (10'd0),
     .cmd_done        (cmd_done),
     .cmd_status      (),
-    .reg_awvalid     (1'b0),
+    .reg_awvalid     (reg_awvalid),
     .reg_awready     (reg_awready),
-    .reg_awaddr      (8'd0),
-    .reg_wvalid      (1'b0),
+    .reg_awaddr      (reg_awaddr),
+    .reg_wvalid      (reg_wvalid),
     .reg_wready      (reg_wready),
-    .reg_wdata       (32'd0),
-    .reg_wstrb       (4'd0),
+    .reg_wdata       (reg_wdata),
+    .reg_wstrb       (reg_wstrb),
     .reg_bvalid      (reg_bvalid),
     .reg_bready      (1'b1),
     .reg_bresp       (),
@@ -109,7 +124,7 @@ module reset_x_tb;
     .reg_araddr      (reg_araddr),
     .reg_rvalid      (reg_rvalid),
     .reg_rready      (1'b1),
-    .reg_rdata       (),
+    .reg_rdata       (reg_rdata),
     .reg_rresp       (),
     .reg_irq         (reg_irq)
   );
@@ -126,19 +141,69 @@ module reset_x_tb;
     end
   end
 
-  task read_status;
+  // REGISTER ACCESS
+  // Each access gives up after 32 clk_reg cycles and says so, so that a port that never answers fails the
+  // run instead of hanging it.
+  task write_register(input [7:0] address, input [31:0] value);
+    integer waited;
     begin
       @(negedge clk_reg);
-      reg_araddr = 8'h1c;
-      reg_arvalid = 1'b1;
+      reg_awaddr = address;
+      reg_wdata = value;
+      reg_wstrb = 4'hf;
+      reg_awvalid = 1'b1;
+      reg_wvalid = 1'b1;
+      waited = 0;
       @(posedge clk_reg);
-      while (reg_arready !== 1'b1) @(posedge clk_reg);
+      while (reg_awready !== 1'b1 && waited < 32) begin
+        @(posedge clk_reg);
+        waited = waited + 1;
+      end
+      #0.1 reg_awvalid = 1'b0;
+      reg_wvalid = 1'b0;
+      if (waited < 32)
+        $display("WRITE %h %h", address, value);
+      else
+        $display("NO HANDSHAKE write %h", address);
+    end
+  endtask
+
+  task read_register(input [7:0] address);
+    integer waited;
+    begin
+      @(negedge clk_reg);
+      reg_araddr = address;
+      reg_arvalid = 1'b1;
+      waited = 0;
+      @(posedge clk_reg);
+      while (reg_arready !== 1'b1 && waited < 32) begin
+        @(posedge clk_reg);
+        waited = waited + 1;
+      end
       #0.1 reg_arvalid = 1'b0;
+      @(negedge clk_reg);
+      while (reg_rvalid !== 1'b1 && waited < 32) begin
+        @(negedge clk_reg);
+        waited = waited + 1;
+      end
+      if (waited < 32)
+        $display("READ %h %b", address, reg_rdata);
+      else
+        $display("NO HANDSHAKE read %h", address);
+    end
+  endtask
+
+  task read_core_registers;
+    begin
+      read_register(STATUS);
+      read_register(IRQ_STATUS);
+      read_register(CORRECTED);
     end
   endtask
 
   // SEQUENCE
-  // Both resets together, then each alone, each released between edges, with a register read after each.
+  // Both resets together, then each alone, each released between edges. The interrupts are enabled once the
+  // sweep is over and again after the register reset, which clears IRQ_ENABLE.
   initial begin
     $display("NAMES wb_ready eng_valid mac_ready mem_req_valid mem_fill_ready mem_evict_valid cmd_ready cmd_done reg_awready reg_wready reg_bvalid reg_arready reg_rvalid reg_irq pwr_droop_alarm");
     repeat (4) @(posedge clk_core);
@@ -148,7 +213,9 @@ module reset_x_tb;
     rst_reg_n = 1'b1;
     $display("PHASE both resets released");
     repeat (300) @(posedge clk_core);
-    read_status;
+    write_register(IRQ_ENABLE, CAUSES_ENABLED);
+    read_register(IRQ_ENABLE);
+    read_core_registers;
     repeat (20) @(posedge clk_core);
 
     #0.3 rst_reg_n = 1'b0;
@@ -156,7 +223,10 @@ module reset_x_tb;
     repeat (16) @(posedge clk_core);
     #0.3 rst_reg_n = 1'b1;
     repeat (20) @(posedge clk_core);
-    read_status;
+    read_register(IRQ_ENABLE);
+    write_register(IRQ_ENABLE, CAUSES_ENABLED);
+    read_register(IRQ_ENABLE);
+    read_core_registers;
     repeat (20) @(posedge clk_core);
 
     #0.3 rst_core_n = 1'b0;
@@ -164,7 +234,8 @@ module reset_x_tb;
     repeat (16) @(posedge clk_core);
     #0.3 rst_core_n = 1'b1;
     repeat (300) @(posedge clk_core);
-    read_status;
+    read_register(IRQ_ENABLE);
+    read_core_registers;
     repeat (20) @(posedge clk_core);
 
     $display("RESET X DONE");
