@@ -132,4 +132,24 @@ the models and the bench follow the review's rows.
      - medium
      - A filled word takes its tag and valid bit from the request, so the page is cached as not owned and the line is dropped.
      - ownership: more drops
+   * - L1
+     - (reading of the laid-out design) An install that finds every way of its set recorded waits and retries; each attempt counted its corrected words, so one corrected fill raised ``CORRECTED`` by 2, and by 92 against 10 corrected fills with late MACs.
+     - medium
+     - An install or a conversion counts its corrected words only in the attempt that writes.
+     - misses: a fill while every way of its set is held (one corrected install)
+   * - L2
+     - (reading of the laid-out design) The ownership term of ``CORRECTED`` was not qualified by a lookup, and D3's data registers have no reset, so an idle D3 stage counted every cycle from power-up and set ``ecc_corrected``.
+     - medium
+     - The ownership term is qualified by a lookup of the ownership ways, as the integrity term is.
+     - four-state reset run (``reg_irq`` and ``CORRECTED`` with every cause but droop enabled), planted fault ``reset_x_idle_corrected``
+   * - L3
+     - (reading of the laid-out design) The D3 one-hot hit assertions were checked in every cycle and failed on the idle pipe's power-up state after a legal reset.
+     - low
+     - Each is checked only while D3 holds a lookup of that cache.
+     - four-state reset run with the RTL's assertions, planted fault ``reset_x_idle_hit_assertion``
+   * - L4
+     - (reading of the laid-out design) The constraints timed ``clk_core`` and ``clk_reg`` as switching at the same instant at their pins, and no document gave the chip a pin skew figure, so a skew beyond the hold slack of ``clear_toggle`` to ``clear_seen`` would lose a write-one-to-clear.
+     - high
+     - 20 ps of pin skew is budgeted on every path between the domains (53 ps setup and 28 ps hold uncertainty), and the integration notes hold the chip to it.
+     - own check ``clock-pin-skew`` (planted fault ``clock_pin_skew_missing``); sign-off ``slack`` on the layout with the new constraints
 

@@ -485,6 +485,55 @@ dict for {name entry} $split_nets {
 }
 puts "ECO: [llength $setup_split] nets on setup misses split by place: [join $setup_split {; }]"
 
+# A data net of one to three loads on a missing path whose load pin on the path sees more than 100 ps of slew
+# is a long wire behind a weak driver, such as an input port's buffer or the enable logic of a clock gate placed
+# far from its fill port. Sizing cannot help where the driver is already the largest of its function. A BUFx6f
+# next to the driver, or at the pin of an input port, takes every load of the net.
+set tree_nets [dict create]
+foreach port {clk_core clk_reg} {
+  foreach entry [clock_tree_nets $port] {
+    dict set tree_nets [string map {\\ {}} [[lindex $entry 0] getName]] 1
+  }
+}
+set driven_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max 0] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "input" || [$pin is_top_level_port] || [pin_slew $pin] <= 100} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $split_nets [get_full_name $net]] || [dict exists $tree_nets [get_full_name $net]] ||
+        [llength [get_pins -of_objects $net -filter "direction == input"]] > 3} {
+      continue
+    }
+    dict set driven_nets [get_full_name $net] $net
+  }
+}
+set driver_buffers {}
+dict for {name net} $driven_nets {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    regexp {(_ASAP7_75t_.+)$} [get_property [get_cells -of_objects $driver] ref_name] -> suffix
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  } else {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set suffix _ASAP7_75t_L
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  insert_buffer -buffer_cell BUFx6f$suffix -load_pins $loads -location $location -buffer_name eco_driver \
+    -net_name eco_driver_net
+  lappend driver_buffers [format "%s (%d loads, BUFx6f%s at %.1f, %.1f)" $name [llength $loads] $suffix {*}$location]
+}
+puts "ECO: [llength $driver_buffers] nets on setup misses get a buffer at their driver: [join $driver_buffers {; }]"
+
 # SLEW
 # Nets with a pin over the limit of the round's constraints, which lies 10% under the library's to cover the
 # difference between a changed net's estimate and its route. Where the wire sets the slew (the worst pin sees
