@@ -1,0 +1,155 @@
+Layout of the CORRECTED and pin skew mends (commit 0037c29)
+============================================================
+
+The first layout of the RTL and constraints of commit 0037c29: an install or a conversion counts its
+corrected words once, the ownership term of ``CORRECTED`` is qualified by a lookup, the D3 hit assertions
+are checked only with a lookup in D3, and paths between ``clk_core`` and ``clk_reg`` carry 20 ps of pin
+skew on top of the uncertainty (53 ps for setup, 28 ps for hold). It is a rebuild from an empty
+``build/`` with main's one-pass flow, and it is not signed off.
+
+What ran
+--------
+
+A fresh clone of main at 0037c29 in ``/var/cache``, its ``build/`` a link to a new empty folder, ran at
+18:31 UTC::
+
+   make signoff SIGNOFF_ARGS=--record FLOW_CPUS=0-11 FLOW_THREADS=12 SIGNOFF_CPUS=0-11 SIGNOFF_THREADS=12 \
+     MODEL_CPUS=12-14 CHECK_CPUS=12-14 CHECK_THREADS=3
+
+While detailed routing ran, the clone was brought forward to 65bebdd, whose ECO round also buffers long
+single-load wires on missing paths (below). No input of a stage before the ECO differs between the two
+commits, so the stages that had run keep their stamps, and the ECO round and everything after it run the
+scripts of 65bebdd.
+
+Timing is at SS with OCV and uncertainty and hold at FF, in ``func``, from the flow's stage reports
+(placement or global-route parasitics as named). Every figure through an SRAM rests on the kit's
+typical-only views and is an estimate.
+
+Stage wall times
+----------------
+
+Read from each step's ``Elapsed time`` line in the flow's logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak memory
+     - what took the time
+   * - synthesis (canonicalize, Yosys, database)
+     - 2 min 29 s
+     - 0.9 GB
+     -
+   * - floorplan, macros, taps, grid
+     - 1 min 32 s
+     - 1.1 GB
+     -
+   * - placement (global without and with ports, resize, detailed)
+     - 7 min 30 s
+     - 1.9 GB
+     - global placement 5 min 45 s
+   * - clock tree (``4_1_cts``)
+     - 20 min 56 s
+     - 2.6 GB
+     - setup repair 6 min 45 s, hold repair 2 min 48 s
+   * - global route (``5_1_grt``)
+     - 1 h 3 min 23 s
+     - 3.7 GB
+     - ``repair_design`` 28 min 57 s (122 slew misses, 182 buffers on 122 nets), ``repair_timing``
+       23 min 27 s, routing 5 min 35 s with extra iterations to remove overflow
+
+Against the first rebuild of b344207 on the machine of that session, placement took 7.5 minutes
+against 12.5, the tree 21 against 29 and the global route 63 against 106. Detailed routing's first
+iteration took 19 minutes against 43. The same flow ran faster on this machine, and the cores were not
+shared with another layout run.
+
+Figures by stage
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the tree
+     - after global route
+   * - setup at SS (failing endpoints)
+     - +2.1 ps (0)
+     - -81.7 ps (12), total -0.269 ns
+   * - hold at FF
+     - +6.9 ps
+     - +9.1 ps
+   * - hold cells (``hold*``)
+     - 2,663
+     - 2,723
+   * - clock tree cells; cells
+     - 3,119; 77,565
+     - 3,119; 77,890
+   * - cell area
+     -
+     - 11,824 um2, 58.0% of the core
+   * - ``clk_core`` registers at SS
+     - 13,409 within 50.2 ps (446.4 to 496.6 ps)
+     - 71.0 ps (433.6 to 504.5 ps)
+   * - project's skew measure (SRAM pins at their planned lead)
+     - 80.3 ps
+     - 92.3 ps
+   * - ``clk_reg`` mean against ``clk_core``'s at SS
+     - 440.5 against 469.3 ps (28.8 ps early)
+     - 441.2 against 473.3 ps (32.1 ps early)
+   * - port registers from their clock's mean at SS
+     - 27.3 ps
+     - 39.7 ps
+   * - worst clock pin slew over the loaded corners
+     - 56.6 ps
+     - 50.3 ps
+   * - scan enable tree
+     - 778 leaves of at most 24 SE pins (mean 17.5), 127 branch buffers
+     -
+   * - overflow; wire
+     -
+     - none after extra iterations; 1,189,107 um
+
+The die is 221.886 x 186.030 um (41,277 um2), sized by the flow from the synthesized area at 54%.
+
+Global route
+------------
+
+Global routing needed extra iterations to remove overflow and left 1,189,107 um of wire, 5% more than
+the first rebuild's 1,130,886 um, and setup before repair read -245.7 ps at SS on 860 endpoints (the
+first rebuild: -37.7 ps on 707). The repair took it to -81.7 ps on 12 endpoints. The three worst end on
+the enable of the fill buffers' data clock gates, for example::
+
+   mem_fill_id[1] (in)                      104.0   1062.3   37.4 fF on the port net
+   input279/Y (BUFx12f_ASAP7_75t_SL)          46.9   1109.2
+   _116938_/Y (AO21x2_ASAP7_75t_SL)           52.4   1212.8   27.1 fF, slew 156.7 ps
+   u_miss.g_buffer[0].u_data_gate.u_icg/ENA   50.8   1263.6   slew 208.3 ps
+   library setup time                        -92.4
+   slack                                     -81.7
+
+The gate's clock pin arrives 196 ps after the clock edge and the reference register of the port budget
+at 514 ps, so the 40% input budget leaves the port path about 200 ps, and two long wires and the gate's
+setup at 208 ps of slew take it. Sizing cannot mend either wire, since AO21x2 is the largest AO21 and the
+port's driver is the constraints' own. Commit 65bebdd gives the ECO round a rule for such nets: a data
+net of one to three loads on a missing path whose load pin sees more than 100 ps of slew gets a BUFx6f at
+its driver, or at the pin of an input port. The rule could only be tried before routing on placement
+estimates, which move the worst paths elsewhere, so its effect on these paths is not known yet.
+
+``clk_reg`` arrives 29 to 32 ps before ``clk_core``'s mean at SS, where the specification plans 10 ps.
+The paths between the domains are timed with these arrivals and with the pin skew budget.
+
+Checks on this run's databases
+------------------------------
+
+The project's new clock pin skew check on the placed database (ideal clocks, placement estimates) found
+53 ps of setup and 28 ps of hold uncertainty on the worst path in each direction, in both modes and at
+both corners, 33 endpoints from ``clk_core`` to ``clk_reg`` and 64 the other way, and no negative slack
+(worst hold 14.4 ps at FF). On the tree database with the platform's wire values, which are not the
+flow's clock wire values, it read -5.6 ps of hold at FF on ``u_regs.irq_flag``, against +6.9 ps at FF
+for the whole design in the flow's own report. That reading uses other clock parasitics than the flow,
+and the check is judged only on the routed database with extracted parasitics.
+
+What was not done
+-----------------
+
+The state at landing and the stages not reached are listed in the last section.

@@ -21,20 +21,25 @@ at 0b59926, frozen RTL of commit 72ae4dc), on databases built stage by stage
 across sessions. The die outline is 222.588 x 186.570 um (41,528 um2), within
 the locked goal.
 
-Main has moved on to the flow of release 1.3 (record `runs/one_pass_flow.rst`):
+Main's RTL and constraints have changed since release 1.2 (commit 0037c29),
+so release 1.2's layout no longer matches them. An install or a conversion
+that waits for a way now counts its corrected words once, in the attempt that
+writes (it counted each attempt), an idle D3 stage no longer counts `CORRECTED`
+or sets `ecc_corrected` from its power-up state, the D3 hit assertions are
+checked only while D3 holds a lookup, and the constraints budget 20 ps of skew
+between the `clk_core` and `clk_reg` pins on every path between the domains.
+Release 1.2's layout has the first two faults and was closed without the pin
+skew budget. A layout of main's RTL from an empty `build/` is not yet signed
+off; its state is in the run record `runs/mends_layout_first.rst`.
+
+Main's flow is release 1.3's one-pass flow (record `runs/one_pass_flow.rst`):
 the clock tree balanced from the root down, the scan enable tree rebuilt from
 the clock leaves with bounded fanout, the two-port SRAMs' write clock ahead of
 the registers so that their write pins need no hold cells, slew repaired with a
-10% margin from placement on, and one ECO round in place of five. Its first
-rebuild from an empty `build/` (commit b344207, record
-`runs/rebuild_1_3_first.rst`) routed the block with no router violation
-(964,069 um) with 2,456 hold cells; setup was -13.7 ps at SS at global route
-and -48.6 ps routed (sign-off's extraction, before the ECO), hold -20.9 ps at
-FF, seven pins over 320 ps. It took 5 h 40 min to reach the ECO round, the
-global route's repairs (1 h 31 min) and detailed routing (2 h 51 min) taking
-most of it, and it did not reach the views or sign-off before this session
-landed. Release 1.3 is therefore not signed
-off, and the figures below remain release 1.2's.
+10% margin from placement on, and one ECO round in place of five. Neither its
+first rebuild (commit b344207, record `runs/rebuild_1_3_first.rst`) nor the
+layout of the mends has reached sign-off, so the figures below remain release
+1.2's, of the RTL before the mends.
 
 The test command is `make ci` (run by `.ci/run`).
 
@@ -179,10 +184,10 @@ is the one used.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: synthesis, floorplan and global placement with the floorplan check and the early sign-off, beside signoff's lock, design, bench, coverage and mutant checks, and the reference model's tests |
+| `make ci` | the test command: synthesis, floorplan and global placement with the floorplan check, the clock pin skew check and the early sign-off, beside signoff's lock, design, bench, coverage and mutant checks, then the reference model's tests and the four-state reset run with its planted faults |
 | `make place` | the flow through global placement |
 | `make final` | the flow to the routed database and GDS |
-| `make views` | the five ECO rounds on the routed database and the hand-off views (GDS, LEF, Liberty of each corner, netlists, SPEF, SDC, the monitor's views), then the integration timing reports of each mode and corner |
+| `make views` | the ECO round on the routed database and the hand-off views (GDS, LEF, Liberty of each corner, netlists, SPEF, SDC, the monitor's views), then the integration timing reports of each mode and corner |
 | `make report-excerpt`, `make route-image` | the committed summaries of the integration reports and the committed picture of the routed block |
 | `make drop-map` | the drop maps of both rails from the whole sign-off run's static analysis (`runs/`) |
 | `make signoff` | everything above, then the whole sign-off run and the project's own checks (hours) |
