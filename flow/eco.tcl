@@ -765,8 +765,32 @@ dict for {name pins} [net_shapes] {
   }
   incr cleared
 }
+
+# A net with a marker that the flow's detailed routing left is routed again with them. The report lies
+# beside the source database's results, under reports.
+set route_report [file join [regsub {/results/} $::env(ECO_SOURCE) {/reports/}] 5_route_drc.rpt]
+if {![file readable $route_report]} {
+  utl::error FLW 814 "cannot read the detailed routing report $route_report"
+}
+set stream [open $route_report]
+set marked {}
+foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
+  set name [string range $name 4 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 815 "net $name of the detailed routing report is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend marked $name
+}
+close $stream
 global_route -end_incremental
-puts "ECO: $cleared nets changed and are routed again; every other net keeps its wires"
+puts "ECO: $cleared nets changed and are routed again, with [llength $marked] nets that kept a routing marker ([join $marked {, }]); every other net keeps its wires"
 
 # Detailed routing can stop at a pin without an access point (DRT-1231) on a net that the round did not
 # change. The named cells' nets then lose their wires and routing starts again, at most three times.
