@@ -365,7 +365,8 @@ liberty-check:
 
 # The uncertainty between clk_core and clk_reg, with the chip's pin skew, and the slack of the paths between
 # them, in each mode and corner in a session of its own (scripts/check_clock_pin_skew.tcl).
-CLOCK_SKEW_CHECK = $(CHECK_RUN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clock_pin_skew.tcl
+CLOCK_SKEW_CHECK = FLOW_HOME=$(FLOW_HOME) $(CHECK_RUN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+  scripts/check_clock_pin_skew.tcl
 CLOCK_SKEW_WORK = $(CHECK_WORK)/clock_pin_skew
 
 own-check-clock-pin-skew:

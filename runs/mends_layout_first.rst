@@ -59,6 +59,20 @@ Read from each step's ``Elapsed time`` line in the flow's logs.
      - ``repair_design`` 28 min 57 s (122 slew misses, 182 buffers on 122 nets), ``repair_timing``
        23 min 27 s, routing 5 min 35 s with extra iterations to remove overflow
 
+   * - detailed route (``5_2_route``)
+     - 1 h 32 min 32 s
+     - 17.9 GB
+     - iterations 0 to 3 in about 19, 28, 24 and 11 minutes (29,613, 3,729, 3,092 and 102 violations), then 12
+       and one marker left through the last iteration
+   * - fill, final database, GDS, final report
+     - about 8 min
+     - 3.4 GB
+     - final report 4 min 5 s
+   * - sign-off's extraction for the ECO
+     - 3 min 4 s
+     -
+     -
+
 Against the first rebuild of b344207 on the machine of that session, placement took 7.5 minutes
 against 12.5, the tree 21 against 29 and the global route 63 against 106. Detailed routing's first
 iteration took 19 minutes against 43. The same flow ran faster on this machine, and the cores were not
@@ -149,7 +163,36 @@ flow's clock wire values, it read -5.6 ps of hold at FF on ``u_regs.irq_flag``, 
 for the whole design in the flow's own report. That reading uses other clock parasitics than the flow,
 and the check is judged only on the routed database with extracted parasitics.
 
+Detailed routing and the ECO round
+----------------------------------
+
+Detailed routing left 1,013,549 um of wire and 977,974 vias, and one M2 spacing marker that 25 further
+iterations did not clear, between net ``u_drain.g_decode[0].u_int.expected[48]`` and the tag SRAM
+``u_tags.u_int_way_0`` at (110.83, 110.34). The flow's final report, with one extraction read for each
+corner::
+
+   setup slow: worst -73.7 ps, total -3.266 ns, 162 failing endpoints
+   hold fast: worst -4.6 ps, total -0.015 ns, 5 failing endpoints
+   clock clk_core slow: 13409 registers, insertion mean 457.0 ps, min 425.0, max 485.9, skew 60.9 ps
+   clk_core skew slow with the SRAM clock pins at their planned lead: 84.0 ps
+   port registers slow: 2745 registers, farthest from their clock's mean -32.1 ps
+
+Slew was over the library's 320 ps on many pins, up to 717.6 ps at ``u_drain.eng_data[17]$_DFF_P_/D``.
+The ECO round read sign-off's extraction of that database::
+
+   Before the ECO: setup slow -73.7 ps, fast 166.5 ps; hold slow 15.7 ps, fast -4.6 ps
+   Before the ECO: 155 pins over the slew limit
+   ECO: 24 nets on setup misses split by place
+   ECO: 80 nets on setup misses get a buffer at their driver
+   ECO: 36 nets mended for slew
+   ECO: after repair, with the changed nets estimated from placement: setup slow 10.1 ps, fast 166.5 ps; hold slow 19.0 ps, fast 10.0 ps
+   ECO: 380 new or resized cells to legalize, 0 of them FIRM
+   ECO: 783 nets changed and are routed again, with 1 nets that kept a routing marker
+
+The 155 pins are judged against the round's own limit of 288 ps. Among the 80 buffered nets are the
+enables of the fill buffers' data gates and the port net ``mem_fill_id[1]``.
+
 What was not done
------------------
+------------------
 
 The state at landing and the stages not reached are listed in the last section.
