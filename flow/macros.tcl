@@ -71,6 +71,11 @@ set tag_channel 22.0
 lassign [size_of [lindex [instances_of fakeram_256x128 4] 0]] tag_width integrity_height
 set pair_east_x [expr {$core_x1 - $east_channel - 2 * $tag_width}]
 set pair_west_x [expr {$pair_east_x - $tag_channel - 2 * $tag_width}]
+# The tag ways belong to the east half. The die follows the synthesized area, and where it comes out too
+# narrow for the full channel between the pairs, that channel gives way.
+if {$pair_west_x < $die_width / 2} {
+  set pair_west_x [on_track [expr {$die_width / 2}] up]
+}
 set tag_columns [list $pair_west_x [expr {$pair_west_x + $tag_width}] $pair_east_x [expr {$pair_east_x + $tag_width}]]
 
 foreach inst [instances_of fakeram_256x128 4] x $tag_columns orientation {R0 MY R0 MY} {
