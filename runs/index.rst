@@ -433,3 +433,20 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - 69,625 (Yosys's count; sign-off's count not reached)
      - 78,604 at global route
      - 57.7% at global route
+   * - Layout of the CORRECTED and pin skew mends (commit 0037c29)
+     - routed; the ECO round left 236 routing markers; views and sign-off not run; its floorplan fails the floorplan check by 0.1 um
+     - +2.1 after the tree (flow)
+     - -81.7 (12)
+     - -73.7 (162) routed, the flow's extraction, before the ECO
+     - -3.266 routed
+     - +9.1 (FF) at global route; -4.6 (5) routed
+     - 2,723 at global route and routed
+     - 60.9 over the 13,409 registers routed (flow's extraction); project's measure 84.0
+     - synthesis 2.5 min, floorplan 1.5, placement 7.5, tree 21, global route 63, detailed route 93, fill and final report 8, ECO extraction 3 (twelve threads)
+     - one, 783 nets changed, 236 markers left
+     - none after extra iterations (1,189,107 um)
+     - 1 marker left by the flow's route (1,013,549 um, 977,974 vias)
+     - cells 11,824 at global route
+     - 68,024 (Yosys's count)
+     - 77,890 at global route
+     - 58.0% at global route

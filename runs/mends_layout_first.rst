@@ -16,10 +16,10 @@ A fresh clone of main at 0037c29 in ``/var/cache``, its ``build/`` a link to a n
    make signoff SIGNOFF_ARGS=--record FLOW_CPUS=0-11 FLOW_THREADS=12 SIGNOFF_CPUS=0-11 SIGNOFF_THREADS=12 \
      MODEL_CPUS=12-14 CHECK_CPUS=12-14 CHECK_THREADS=3
 
-While detailed routing ran, the clone was brought forward to 65bebdd, whose ECO round also buffers long
-single-load wires on missing paths (below). No input of a stage before the ECO differs between the two
-commits, so the stages that had run keep their stamps, and the ECO round and everything after it run the
-scripts of 65bebdd.
+While detailed routing ran, the clone was brought forward to 1cf9de8, whose ECO round also buffers long
+wires of one to three loads on missing paths (65bebdd) and routes again the nets that kept a marker after
+the flow's routing (1cf9de8). No input of a stage before the ECO differs between the commits, so the
+stages that had run kept their stamps, and the ECO round ran the script of 1cf9de8.
 
 Timing is at SS with OCV and uncertainty and hold at FF, in ``func``, from the flow's stage reports
 (placement or global-route parasitics as named). Every figure through an SRAM rests on the kit's
@@ -192,7 +192,57 @@ The ECO round read sign-off's extraction of that database::
 The 155 pins are judged against the round's own limit of 288 ps. Among the 80 buffered nets are the
 enables of the fill buffers' data gates and the port net ``mem_fill_id[1]``.
 
-What was not done
-------------------
+The floorplan of this run fails the project's floorplan check
+-------------------------------------------------------------
 
-The state at landing and the stages not reached are listed in the last section.
+The synthesis of 0037c29 gave 68,024 cells and 20,149 um2 (Yosys's count), against 69,625 cells and
+20,280 um2 for the RTL of 9c16023 on the same machine, and the die follows the synthesized area at 54%.
+It came out 221.886 um wide, 0.7 um narrower than before, and the tag ways, which are placed from the east
+edge with fixed channels, then reached 0.1 um west of the die's middle::
+
+   FAIL u_tags.u_int_way_0.u_macro is not in the east half
+   FAIL u_tags.u_own_way_0.u_macro is not in the east half
+
+A clean clone's CI found it. The layout run's own checks do not include the floorplan check, so this run
+went on with that floorplan. Commit f1633d6 narrows the channel between the two tag pairs where the die is
+too narrow for it, so the next layout of main differs from this one by that shift of the two ways, and this
+run is not the layout of record.
+
+State at landing
+----------------
+
+The ECO round's detailed routing stopped after its second iteration at a pin without an access point::
+
+   [ERROR DRT-1231] Pin u_inflight.g_slot\[28\].addr\[9\]$_DFF_P_/SE does not have access point
+
+and, as the round provides, the nets of the named cells lost their wires and routing started again. The
+second attempt ended after 64 iterations with 236 markers, unchanged from its sixth iteration on (5,845,
+236, then 6,106, 470, 377, 237 and 236): 83 shorts, 75 end-of-line keep-outs, 31 metal spacings, 29 cut
+spacings, 14 end-of-line spacings and 4 cut shorts, nearly all on M2 and M3 and spread over the west and
+middle of the block (for example 16 in the 20 um square at (80, 160) and 13 each at (60, 100) and
+(60, 120)). The round took 1 h 39 min. The round's database therefore does not route clean.
+
+The views step then ran sign-off's extraction and timing on it (``signoff run --only parasitics``, variant
+eco) before the run was stopped. On a database with 236 markers these figures are only a guide::
+
+   func SS setup  -82.9 ps  u_cam.pick_addr[11]       (then u_cam.ev_merge -71.0, u_cam.pick_addr[27] -66.0,
+                                                        u_cam.line_placed[0] -62.8, u_cam.line_placed[1] -56.7)
+   func FF hold    +9.7 ps
+   func SS slew    no pin over the limit
+
+The fill buffers' gate enables are no longer among the failing paths, so the buffers at their drivers did
+what they were put in for, while the pick paths of the CAM, inside the crowded middle, came out about
+90 ps worse than the round's estimate of +10.1 ps. The views, the whole sign-off run and the own checks
+were not run, and the layout run was stopped. The picture
+``runs/mends_layout_first_routed.png`` (``flow/layout_picture.py`` on the flow's routed database, before
+the ECO) shows M7 crowded over the middle of the block, where the markers lie.
+
+What this run leaves for the next layout:
+
+- Global routing needed extra iterations and 5% more wire than the first rebuild, and routing left pins
+  up to 717.6 ps of slew. The ECO round then changed 783 nets in that crowded area and could not route
+  them. The cause of the crowding against the first rebuild, whose inputs differ only by the mends and
+  whose die was 0.7 um wider, has not been found.
+- The fill buffers' data gate enables need their own cure before the ECO round, at placement or at the
+  tree, so that the round has little to change.
+- ``clk_reg``'s mean lies 29 to 39 ps before ``clk_core``'s, against 10 ps planned.

@@ -113,20 +113,33 @@ modes, clock slew, the hand-off views and integration reports, and the checks
 above that pass. No pending row is left, and `signoff/pending` was removed.
 
 Not met in release 1.2, and no sign-off check: the `clk_core` skew aim of
-60 ps (132.7 ps) and the hold cell aim of at most 3,000 (3,830). Main's flow
-for release 1.3 acts on both, on the scan enable tree and on the chain of ECO
-rounds. In its first rebuild from an empty `build/` (b344207): 2,456 hold
-cells at global route; the 13,409 `clk_core` registers within 38.4 ps at SS
-after the tree, but the SRAM read clocks up to 71.9 ps before the mean
-against a planned 40 ps, so the project's measure with the SRAM pins reads
-71.9 ps; cell area 11,854 um2 at global route, 60 um2 over release 1.2's. These
-are stage figures with estimated parasitics, not routed, extracted or signed-off
-ones. The 117.0 ps that an earlier stage report gave for the registers mixed in
-the SRAM read clock pins, which OpenSTA lists among the register clock pins
-(fixed in 30b57c1). Open for release 1.3: a rebuild within five hours (the
-global route's repairs and detailed routing), the ECO round, views, Liberty
-model check and layout picture on a routed database, the SRAM clock leads, the
-power split, and the reorder of scan hops across leaves.
+60 ps (132.7 ps) and the hold cell aim of at most 3,000 (3,830).
+
+Open on main:
+
+- Sign-off of a layout of main's RTL and constraints. The first one (record
+  `runs/mends_layout_first.rst`, clone of 0037c29 brought forward to 1cf9de8
+  before its ECO round) routed with one marker and read, with the flow's
+  extraction, setup -73.7 ps at SS on 162 endpoints, hold -4.6 ps at FF,
+  2,723 hold cells and 60.9 ps over the 13,409 `clk_core` registers at SS.
+  Its ECO round changed 783 nets and left 236 routing markers in the crowded
+  middle of the block, so views and sign-off were not run. Its floorplan also
+  put two tag ways 0.1 um across the die's middle, which the floorplan check
+  rejects and f1633d6 mends, so it is not the layout of record.
+- The worst setup paths before the ECO end on the enables of the fill
+  buffers' data clock gates, fed from `mem_fill_id` over two long wires into a
+  gate clocked 196 ps after the edge. The ECO round buffers such nets, but its
+  effect has not been measured on a routed database.
+- `clk_reg` arrives 29 to 39 ps before `clk_core`'s mean at SS in that run,
+  where the specification plans 10 ps.
+- The aims of release 1.3, which waits behind the mends: a rebuild within five
+  hours, the SRAM clock leads, area and power at or below release 1.2's, the
+  power split, and the reorder of scan hops across leaves.
+
+The four-state reset run enables every interrupt cause except droop, since
+the monitor model raises its alarm from its trace whatever the enable, and a
+set droop cause would hide an unknown `ecc_corrected` in `reg_irq`. The
+droop cause is only required to be known there.
 
 ## Release 1.2
 
