@@ -151,5 +151,5 @@ the models and the bench follow the review's rows.
      - (reading of the laid-out design) The constraints timed ``clk_core`` and ``clk_reg`` as switching at the same instant at their pins, and no document gave the chip a pin skew figure, so a skew beyond the hold slack of ``clear_toggle`` to ``clear_seen`` would lose a write-one-to-clear.
      - high
      - 20 ps of pin skew is budgeted on every path between the domains (53 ps setup and 28 ps hold uncertainty), and the integration notes hold the chip to it.
-     - own check ``clock-pin-skew`` (planted fault ``clock_pin_skew_missing``); sign-off ``slack`` on the layout with the new constraints
+     - own check ``clock-pin-skew`` (planted fault ``clock_pin_skew_missing``), in CI on the placed database; sign-off ``slack`` on a layout with the new constraints, not yet run
 
