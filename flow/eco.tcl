@@ -1004,40 +1004,59 @@ global_connect
 # Only the nets whose pins changed or moved lose their wires, so every other net keeps the slew and the clock
 # arrivals that sign-off read. The incremental global route gives the changed nets their guides.
 set cleared 0
+set routed {}
 dict for {name pins} [net_shapes] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$net ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend routed $net
   }
   incr cleared
 }
 
-# A net with a marker that the flow's detailed routing left is routed again with them. The report lies
-# beside the source database's results, under reports.
-set route_report [file join [regsub {/results/} $::env(ECO_SOURCE) {/reports/}] 5_route_drc.rpt]
+# A net with a marker that the source's detailed routing left is routed again with them. The report lies
+# beside the source database's results, under reports: the flow's 5_route_drc.rpt, or ECO_ROUTE_REPORT, such
+# as an earlier ECO round's 7_eco_drc.rpt.
+set route_report [file join [regsub {/results/} $::env(ECO_SOURCE) {/reports/}] \
+  [expr {[info exists ::env(ECO_ROUTE_REPORT)] ? $::env(ECO_ROUTE_REPORT) : "5_route_drc.rpt"}]]
 if {![file readable $route_report]} {
   utl::error FLW 814 "cannot read the detailed routing report $route_report"
 }
-set stream [open $route_report]
+# The signal nets named by the markers of a detailed routing report. Supply nets keep their shapes.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set nets {}
+  foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
+    set name [string range $name 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 815 "net $name of the detailed routing report $report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  close $stream
+  return $nets
+}
+
 set marked {}
-foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
-  set name [string range $name 4 end]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    utl::error FLW 815 "net $name of the detailed routing report is not in the database"
-  }
+foreach net [marker_nets $route_report] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend marked $name
+  lappend marked [$net getName]
+  lappend routed $net
 }
-close $stream
 global_route -end_incremental
 puts "ECO: $cleared nets changed and are routed again, with [llength $marked] nets that kept a routing marker ([join $marked {, }]); every other net keeps its wires"
 
@@ -1066,13 +1085,46 @@ proc pins_without_access {offset} {
   return $pins
 }
 
+# Detailed routing writes what it has routed when it stops, so each new attempt first takes the wires of every
+# net that the round routes, as well as those of the named cells, and routes them all again. A routing that
+# ends with markers is tried again in the same way with the marker nets added, within the same three attempts.
+proc clear_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 proc route_eco {} {
+  global routed
   set block [ord::get_db_block]
   set done {}
+  set report $::env(REPORTS_DIR)/7_eco_drc.rpt
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set offset [file size [run_log]]
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1} message]} {
-      return
+    file delete $report
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+      if {![file exists $report]} {
+        utl::error FLW 817 "detailed routing wrote no report $report"
+      }
+      set markers [marker_nets $report]
+      if {![llength $markers]} {
+        return
+      }
+      set added 0
+      foreach net $markers {
+        if {$net ni $routed} {
+          lappend routed $net
+          incr added
+        }
+      }
+      if {$attempt == 3} {
+        break
+      }
+      puts "ECO: detailed routing ended with markers on [llength $markers] nets ($added not yet routed by the round); the round's [llength $routed] nets lose their wires and routing starts again"
+      clear_wires $routed
+      continue
     }
     if {![string match *DRT-1231* $message]} {
       error $message
@@ -1097,21 +1149,26 @@ proc route_eco {} {
       lappend done $pin
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
           lappend cleared [$net getName]
+          if {$net ni $routed} {
+            lappend routed $net
+          }
         }
       }
     }
     if {![llength $cleared] && ![llength $flipped]} {
       utl::error FLW 815 "detailed routing stopped at a pin without an access point, and no new pin is named in the log"
     }
-    puts "ECO: detailed routing stopped at a pin without an access point; [llength $flipped] cells mirrored ([join $flipped {, }]), [llength $cleared] nets of the named cells lose their wires and routing starts again: [join $cleared {, }]"
+    puts "ECO: detailed routing stopped at a pin without an access point; [llength $flipped] cells mirrored ([join $flipped {, }]), the nets of the named cells ([join $cleared {, }]) and the round's [llength $routed] nets lose their wires and routing starts again"
+    clear_wires $routed
   }
-  utl::error FLW 816 "detailed routing stopped three times at pins without an access point"
+  # The markers stay in the report, and the run goes on so that its database can be read; sign-off's routing
+  # and drc checks judge it.
+  utl::warn FLW 818 "detailed routing still leaves markers after three attempts; see $report"
 }
 
-if {$cleared} {
+if {[llength $routed]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
   route_eco
 }

@@ -33,11 +33,12 @@ lef = "views/monitor/thermal_droop_monitor.lef"
 lib = { slow = "views/monitor/thermal_droop_monitor_SS.lib", typical = "views/monitor/thermal_droop_monitor_TT.lib", fast = "views/monitor/thermal_droop_monitor_FF.lib" }
 model = ["views/monitor/thermal_droop_monitor.v"]
 
-# The flow's work folder, and the variant whose final database is judged: eco, the ECO round's output.
-# The ECO round itself reads variant base, the routed database before it.
+# The flow's work folder, and the variant whose final database is judged: eco2, the second ECO round's
+# output. The first round (variant eco) reads variant base, the routed database before it, and the second
+# reads variant eco.
 [vars]
 flow = "build/flow"
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "$flow/results/asap7/brunnera_sb/base/1_2_yosys.v"
