@@ -122,23 +122,21 @@ final: route
 # One round on the routed database, with the parasitics that sign-off extracted from it (--only parasitics).
 # It judges slew by constraints/eco_slew_margin.sdc, routes only the nets that it changes and writes its
 # database in place of the fill step's output of the variant eco, so the flow's final report and GDS steps
-# run on it. With nothing to mend the database passes through unchanged. A second round (variant eco2) does
-# the same on the first round's database, with the parasitics that sign-off extracted from that, and routes
-# again the nets that kept a marker of the first round's detailed routing. The variant eco2 is the
-# configuration's own default, so the views, the whole sign-off and the own checks judge it.
+# run on it. With nothing to mend the database passes through unchanged. Each later round (variants eco2 and
+# eco3) does the same on the round before's database, with the parasitics that sign-off extracted from that,
+# and routes again the nets that kept a marker of that round's detailed routing. The third round sizes only
+# what its threshold passes leave missing (ECO_SIZING_MARGIN=0; flow/eco.tcl, sizing, says why). The variant
+# eco3 is the configuration's own default, so the views, the whole sign-off and the own checks judge it.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/eco
 ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
 ECO_SDC = constraints/eco_slew_margin.sdc
 ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco
-ECO2_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/eco2
-ECO2_PARASITICS = $(FLOW_WORK)/eco2_parasitics
-ECO2_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco2
-FINAL_VARIANT = eco2
+FINAL_VARIANT = eco3
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_ORFS = $(STAGE_ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
 
-.PHONY: eco eco2 views report-excerpt route-image drop-map signoff
+.PHONY: eco eco2 eco3 views report-excerpt route-image drop-map signoff
 
 eco: final
 	$(call step,7_eco_parasitics,rm -rf $(ECO_PARASITICS) && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml \
@@ -150,15 +148,25 @@ eco: final
 	  $(ECO_RESULTS)/6_final.gds,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/report.json $(COMMON_INPUTS) \
 	  $(REPORT_SCRIPTS) flow/eco.tcl $(ECO_SDC))
 
+# A later round: $(1) its variant, $(2) the variant that it reads, $(3) settings of flow/eco.tcl.
+define later_eco
+	$(call step,7_$(1)_parasitics,rm -rf $(FLOW_WORK)/$(1)_parasitics && taskset -c $(FLOW_CPUS) signoff run \
+	  signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(2) -j $(FLOW_THREADS) \
+	  --out $(FLOW_WORK)/$(1)_parasitics,\
+	  $(FLOW_WORK)/$(1)_parasitics/report.json,$(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.gds signoff/brunnera_sb.toml)
+	$(call step,7_$(1),$(STAGE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE=$(CURDIR)/$(FLOW_WORK)/results/asap7/brunnera_sb/$(2) \
+	  ECO_PARASITICS=$(CURDIR)/$(FLOW_WORK)/$(1)_parasitics TREE_SDC_FILE=$(CURDIR)/$(ECO_SDC) \
+	  ECO_ROUTE_REPORT=7_eco_drc.rpt $(3) && $(STAGE_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds,\
+	  $(FLOW_WORK)/results/asap7/brunnera_sb/$(1)/6_final.gds,$(FLOW_WORK)/results/asap7/brunnera_sb/$(2)/6_final.gds \
+	  $(FLOW_WORK)/$(1)_parasitics/report.json $(COMMON_INPUTS) $(REPORT_SCRIPTS) flow/eco.tcl $(ECO_SDC))
+endef
+
 eco2: eco
-	$(call step,7_eco2_parasitics,rm -rf $(ECO2_PARASITICS) && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml \
-	  --only parasitics -D flow=$(FLOW_WORK) -D variant=eco -j $(FLOW_THREADS) --out $(ECO2_PARASITICS),\
-	  $(ECO2_PARASITICS)/report.json,$(ECO_RESULTS)/6_final.gds signoff/brunnera_sb.toml)
-	$(call step,7_eco2,$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO2_PARASITICS) TREE_SDC_FILE=$(CURDIR)/$(ECO_SDC) \
-	  ECO_ROUTE_REPORT=7_eco_drc.rpt && $(ECO2_ORFS) do-6_report do-gds,\
-	  $(ECO2_RESULTS)/6_final.gds,$(ECO_RESULTS)/6_final.gds $(ECO2_PARASITICS)/report.json $(COMMON_INPUTS) \
-	  $(REPORT_SCRIPTS) flow/eco.tcl $(ECO_SDC))
+	$(call later_eco,eco2,eco,)
+
+eco3: eco2
+	$(call later_eco,eco3,eco2,ECO_SIZING_MARGIN=0)
 
 # HAND-OFF VIEWS
 # Each Liberty view and its parasitics come from a session with that corner alone, and so does each integration
@@ -169,7 +177,7 @@ VIEW_REPORTS = $(FLOW_WORK)/view_reports
 VIEW_RUN = $(FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) \
   VIEW_EXTRACTION=$(CURDIR)/$(VIEW_EXTRACTION) VIEW_REPORTS=$(CURDIR)/$(VIEW_REPORTS)
 
-views: eco2
+views: eco3
 	$(call step,8_views,rm -rf $(VIEWS) && mkdir -p $(VIEWS) && cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/brunnera_sb.gds \
 	  && cp $(MONITOR_VIEWS) $(MONITOR_TYPICAL_LIB) views/monitor/thermal_droop_monitor.v $(VIEWS)/ \
 	  && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(FINAL_VARIANT) \
@@ -208,8 +216,8 @@ drop-map:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO and the views, then the whole sign-off run and the
-# project's own checks on the ECO database.
-# The judged database is the ECO round's (FINAL_VARIANT, the configuration's own default).
+# project's own checks on the last ECO round's database.
+# The judged database is the last ECO round's (FINAL_VARIANT, the configuration's own default).
 # The own checks run even when sign-off fails, and the target fails if either does. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=

@@ -939,9 +939,18 @@ puts "ECO: [dict size $mended] nets mended for slew: [join [lmap {net text} $men
 # that missed setup read 19 ps worse at sign-off than the round's estimate, since sign-off read 40 to 48 ohm
 # for each um of span on the new long nets of their paths, where the estimate takes 32. A rebuffer needs the global route of its net,
 # which a routed database read from disk does not hold (RSZ-0074). A repair that stops is reported, and the
-# round goes on with what it changed.
-if {[catch {repair_timing -setup -setup_margin 25 -sequence "sizeup,swap" -verbose} message]} {
-  puts "ECO: setup repair stopped: $message"
+# round goes on with what it changed. ECO_SIZING_MARGIN sets another margin, and a negative one skips the step.
+# A second round on the layout of 652ea72 sized 46 cells with this margin and read +25.1 ps by estimate on an
+# in-flight queue word that sign-off then read at -13.4 ps: a resized cell moves and its nets are estimated,
+# and the wire that feeds such a buffer there reads 69 ps at sign-off. A later round therefore sizes only
+# what its threshold passes leave missing (margin 0).
+set sizing_margin [expr {[info exists ::env(ECO_SIZING_MARGIN)] ? $::env(ECO_SIZING_MARGIN) : 25}]
+if {$sizing_margin >= 0 && [worst max slow] < $sizing_margin} {
+  if {[catch {repair_timing -setup -setup_margin $sizing_margin -sequence "sizeup,swap" -verbose} message]} {
+    puts "ECO: setup repair stopped: $message"
+  }
+} else {
+  puts "ECO: no sizing (margin $sizing_margin ps, worst setup at SS [worst max slow] ps)"
 }
 
 # HOLD
