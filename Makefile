@@ -122,21 +122,22 @@ final: route
 # One round on the routed database, with the parasitics that sign-off extracted from it (--only parasitics).
 # It judges slew by constraints/eco_slew_margin.sdc, routes only the nets that it changes and writes its
 # database in place of the fill step's output of the variant eco, so the flow's final report and GDS steps
-# run on it. With nothing to mend the database passes through unchanged. Each later round (variants eco2 and
-# eco3) does the same on the round before's database, with the parasitics that sign-off extracted from that,
-# and routes again the nets that kept a marker of that round's detailed routing. The third round sizes only
-# what its threshold passes leave missing (ECO_SIZING_MARGIN=0; flow/eco.tcl, sizing, says why). The variant
-# eco3 is the configuration's own default, so the views, the whole sign-off and the own checks judge it.
+# run on it. With nothing to mend the database passes through unchanged. Each later round (variants eco2,
+# eco3 and eco4) does the same on the round before's database, with the parasitics that sign-off extracted
+# from that, and routes again the nets that kept a marker of that round's detailed routing. The third and
+# fourth rounds size only what their threshold passes leave missing (ECO_SIZING_MARGIN=0; flow/eco.tcl, sizing,
+# says why). The variant eco4 is the configuration's own default, so the views, the whole sign-off and the own
+# checks judge it.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/eco
 ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
 ECO_SDC = constraints/eco_slew_margin.sdc
 ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=eco
-FINAL_VARIANT = eco3
+FINAL_VARIANT = eco4
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_REPORTS = $(FLOW_WORK)/reports/asap7/brunnera_sb/$(FINAL_VARIANT)
 FINAL_ORFS = $(STAGE_ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
 
-.PHONY: eco eco2 eco3 views report-excerpt route-image drop-map signoff
+.PHONY: eco eco2 eco3 eco4 views report-excerpt route-image drop-map signoff
 
 eco: final
 	$(call step,7_eco_parasitics,rm -rf $(ECO_PARASITICS) && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml \
@@ -168,6 +169,9 @@ eco2: eco
 eco3: eco2
 	$(call later_eco,eco3,eco2,ECO_SIZING_MARGIN=0)
 
+eco4: eco3
+	$(call later_eco,eco4,eco3,ECO_SIZING_MARGIN=0)
+
 # HAND-OFF VIEWS
 # Each Liberty view and its parasitics come from a session with that corner alone, and so does each integration
 # report of a mode and corner (flow/views.tcl, VIEW=reports), written to view_reports.
@@ -177,7 +181,7 @@ VIEW_REPORTS = $(FLOW_WORK)/view_reports
 VIEW_RUN = $(FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) \
   VIEW_EXTRACTION=$(CURDIR)/$(VIEW_EXTRACTION) VIEW_REPORTS=$(CURDIR)/$(VIEW_REPORTS)
 
-views: eco3
+views: eco4
 	$(call step,8_views,rm -rf $(VIEWS) && mkdir -p $(VIEWS) && cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/brunnera_sb.gds \
 	  && cp $(MONITOR_VIEWS) $(MONITOR_TYPICAL_LIB) views/monitor/thermal_droop_monitor.v $(VIEWS)/ \
 	  && taskset -c $(FLOW_CPUS) signoff run signoff/brunnera_sb.toml --only parasitics -D flow=$(FLOW_WORK) -D variant=$(FINAL_VARIANT) \

@@ -727,6 +727,42 @@ dict for {name net} $driven_nets {
 }
 puts "ECO: [llength $driver_buffers] nets on setup misses get a buffer at their driver: [join $driver_buffers {; }]"
 
+# LONG WIRES
+# A net of one to three loads on a path within the threshold margin, whose loads lie together more than a
+# stretch from a driver cell and see more than 100 ps of slew on the path, loses its time on the wire. BUFx12f
+# repeaters of the driver's threshold at most a stretch apart take its loads. On the third round's database of
+# the third layout of the mends, the in-flight queue words missed by 3.6 ps at sign-off on a path whose BUFx6f
+# drives three loads that lie together 110 um away, with 207 ps of slew at the load on the path; no threshold
+# was left to take there, and the earlier steps look at missing paths only, which the round's estimates after
+# its clock gate step no longer showed.
+set wire_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $threshold_margin] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "input" || [$pin is_top_level_port] || [pin_slew $pin] <= 100} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[dict exists $split_nets $name] || [dict exists $driven_nets $name] || [dict exists $tree_nets $name] ||
+        [llength [get_pins -of_objects $net -filter "direction == input"]] > 3 ||
+        [llength [get_pins -quiet -of_objects $net -filter "direction == output"]] != 1} {
+      continue
+    }
+    dict set wire_nets $name $net
+  }
+}
+set wire_repeaters {}
+dict for {name net} $wire_nets {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  regexp {(_ASAP7_75t_.+)$} [get_property [get_cells -of_objects $driver] ref_name] -> suffix
+  set text [repeat_net $net BUFx12f$suffix]
+  if {$text ne ""} {
+    lappend wire_repeaters "$name: $text"
+  }
+}
+puts "ECO: [llength $wire_repeaters] long wires on paths within the margin take repeaters: [join $wire_repeaters {; }]"
+
 # CAPACITANCE
 # The monitor's outputs are the only pins whose capacitance limit (its view's 23.04 fF) lies within reach of
 # a net of the block, and they drive long wires to loads that lie together: on the layout of 2136739 one read

@@ -33,12 +33,12 @@ lef = "views/monitor/thermal_droop_monitor.lef"
 lib = { slow = "views/monitor/thermal_droop_monitor_SS.lib", typical = "views/monitor/thermal_droop_monitor_TT.lib", fast = "views/monitor/thermal_droop_monitor_FF.lib" }
 model = ["views/monitor/thermal_droop_monitor.v"]
 
-# The flow's work folder, and the variant whose final database is judged: eco3, the third ECO round's
+# The flow's work folder, and the variant whose final database is judged: eco4, the fourth ECO round's
 # output. The first round (variant eco) reads variant base, the routed database before it, and each later
 # round the one before.
 [vars]
 flow = "build/flow"
-variant = "eco3"
+variant = "eco4"
 
 [files]
 synth = "$flow/results/asap7/brunnera_sb/base/1_2_yosys.v"
