@@ -151,10 +151,10 @@ the models and the bench follow the review's rows.
      - (reading of the laid-out design) The constraints timed ``clk_core`` and ``clk_reg`` as switching at the same instant at their pins, and no document gave the chip a pin skew figure, so a skew beyond the hold slack of ``clear_toggle`` to ``clear_seen`` would lose a write-one-to-clear.
      - high
      - 20 ps of pin skew is budgeted on every path between the domains (53 ps setup and 28 ps hold uncertainty), and the integration notes hold the chip to it.
-     - own check ``clock-pin-skew`` (planted fault ``clock_pin_skew_missing``), in CI on the placed database and on the routed ECO databases of the second and third layouts of the mends (worst hold +19.8 ps at FF on the third); sign-off ``slack`` on both layouts: every path between the domains meets setup and hold at every corner in both modes (run records of the second and third layouts of the mends)
+     - own check ``clock-pin-skew`` (planted fault ``clock_pin_skew_missing``), in CI on the placed database and on the routed ECO databases of the second and third layouts of the mends (worst hold +19.8 ps at FF on the third, after each of its four rounds); sign-off ``slack`` on both layouts: every path between the domains meets setup and hold at every corner in both modes, and the fourth round of the third layout passes the whole sign-off (run records of the second and third layouts of the mends and of the third layout's later rounds)
    * - L5
      - (sign-off of the second layout of the mends) The scan restitch at the tree stage moved the input of a buffer that drove both chain 0's ``scan_out[0]`` and the mask of byte 10 to the chain's new tail, so byte 10 took ``u_ingress.a0_mask[12]`` in place of ``a0_mask[10]``.
      - high
      - A chain's port moves alone where a buffer on the old tail's net also drives functional loads, and the net it leaves loses the port's name.
-     - sign-off ``equiv`` and ``rtl``: the second layout's placed database passes, its tree database fails equiv on the 9 registers; the tree step with the mend on the same placed database passes both (run record of the second layout of the mends); on the third layout, laid out with the mend, equiv, rtl, gatesim, power and ir pass every item of the design, and the own check ``scan-shift`` shifts every chain (run record of the third layout of the mends)
+     - sign-off ``equiv`` and ``rtl``: the second layout's placed database passes, its tree database fails equiv on the 9 registers; the tree step with the mend on the same placed database passes both (run record of the second layout of the mends); on the third layout, laid out with the mend, equiv, rtl, gatesim, power and ir pass every item of the design, and the own check ``scan-shift`` shifts every chain (run record of the third layout of the mends); equiv and rtl pass again after each later ECO round, and the fourth round passes the whole sign-off (run record of the third layout's later rounds)
 

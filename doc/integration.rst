@@ -230,7 +230,7 @@ The budgets are set as follows:
   built the flow reads the constraints again, and each delay then refers to
   the register whose clock arrival lies nearest the mean at every corner (a
   reference pin on the delay). The reference therefore follows the tree
-  through repair and the ECO round, and sign-off reads the constraints afresh
+  through repair and the ECO rounds, and sign-off reads the constraints afresh
   on the final layout.
 - The written constraints among the hand-off files name these reference
   registers.
@@ -451,15 +451,16 @@ Hand-off files
 --------------
 
 ``make views`` builds the hand-off files into ``build/flow/views``. It runs
-the stages that they need, from synthesis through the ECO round, and repeats
+the stages that they need, from synthesis through the ECO rounds, and repeats
 only the stages whose inputs have changed. ``FLOW_CPUS`` and ``FLOW_THREADS``
 set the cores and threads of the flow (0-7 and 8 unless given)::
 
    make views
 
 The files are build outputs and are never committed. ``make signoff`` builds
-them as well, and then runs sign-off and the project's checks on the ECO
-round's database (variant ``eco``).
+them as well, and then runs sign-off and the project's checks on the last ECO
+round's database (variant ``eco4``; the first round reads the routed database,
+and each later one the round before's).
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +469,7 @@ round's database (variant ``eco``).
      - content
      - corner, mode
    * - ``brunnera_sb.gds``
-     - layout after the ECO round. The SRAMs and the monitor are empty cells, whose layouts the chip's assembly supplies.
+     - layout after the last ECO round. The SRAMs and the monitor are empty cells, whose layouts the chip's assembly supplies.
      - all
    * - ``brunnera_sb.lef``
      - abstract: outline, signal pins, the M9 supply pins, and an obstruction over the outline on each layer that the block uses
@@ -500,7 +501,7 @@ Integration reports
 ``make views`` writes the timing reports for integration into
 ``build/flow/view_reports``, one OpenROAD session for each mode and corner,
 with the constraints of the mode, the tree built, and the parasitics that
-sign-off extracted from the ECO round's database (the typical corner takes the slow
+sign-off extracted from the last ECO round's database (the typical corner takes the slow
 corner's file, as the views do). ``make signoff`` writes the sign-off report
 to ``build/signoff/brunnera_sb`` and the logs of the project's checks to
 ``build/checks``. Sign-off times both modes at SS, TT and FF with extracted

@@ -484,3 +484,37 @@ passes through an SRAM rests on the kit's typical-only views and is an estimate.
      - 68,024 (Yosys's count)
      - 78,510 after the ECO round (sign-off)
      - 58.2% after the ECO round (sign-off)
+   * - Third layout of the mends, second and third ECO rounds (commits 652ea72 and 295f06f)
+     - second round routed clean (the first round's 307 markers routed again): sign-off open on setup -13.4 ps (4 endpoints) and one pin 1.1 ps over the slew limit, 26 checks pass; third round: sign-off failed only on setup -3.6 ps on 2 in-flight queue words and on the electrical check's stale pending row (every electrical item passes), 26 checks pass; own checks 9 of 9 on the second round's database
+     - not placed again
+     - not routed again
+     - -20.4 (17) before the second round; -13.4 (4) after it; -3.6 (2) after the third (sign-off)
+     - -0.041 after the second round; -0.007 after the third (sign-off)
+     - +3.1 (FF) after both rounds (sign-off)
+     - 6 hold buffers in the second round, none in the third
+     - 71.2 after the second round, 71.1 after the third (sign-off)
+     - extraction 4 min and round 57 min (second, twelve threads), 4 and 50 min (third); views on four threads and sign-off on eleven side by side, about 30 min
+     - two: 56 cells to a faster threshold, 46 sized up, 8 monitor outputs with repeaters, 176 nets changed and 243 marker nets routed again; 88 cells to a faster threshold, one slew net with a BUFx16f and a repeater, 3 nets changed
+     - not routed globally again
+     - 0 router violations after each round (1,010,882 and 1,010,937 um); signoff drc, routing and lvs pass
+     - cells 11,894 and 11,895 (sign-off)
+     - 68,024 (Yosys's count)
+     - 78,528 and 78,530 (sign-off)
+     - 58.2% (sign-off)
+   * - Third layout of the mends, fourth ECO round (commit 1818d92)
+     - signed off: SIGNOFF PASS, 28 checks pass (frozen, antenna, rebuilt, levels, faults, record not applicable); own checks 9 of 9
+     - not placed again
+     - not routed again
+     - -3.6 (2) before the round; +9.8 after it (sign-off)
+     - 0 (sign-off)
+     - +3.1 (FF, sign-off)
+     - none added
+     - 71.1 (sign-off)
+     - extraction 4 min, round 54 min with its report and GDS (twelve threads, routing 42 min); sign-off 28 min on eleven cores beside the views on four
+     - one: 12 cells to a faster threshold and 12 a size up in the threshold passes, 3 BUFx12f repeaters on 2 long wires, 26 nets changed
+     - not routed globally again
+     - 0 router violations (1,010,890 um, 981,016 vias); signoff drc, routing and lvs pass
+     - cells 11,896 (sign-off)
+     - 68,024 (Yosys's count)
+     - 78,533 (sign-off)
+     - 58.2% (sign-off)

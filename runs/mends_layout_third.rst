@@ -247,3 +247,7 @@ What this run leaves open
 - 307 markers in the router's report of the ECO round, which sign-off's routing, drc and lvs checks do not
   fail.
 - ``clk_reg`` arrives 61.6 ps before ``clk_core``'s mean at SS, where the specification plans 10 ps.
+
+Three later ECO rounds on this layout (run record of the third layout's second to fourth ECO rounds) mended
+these misses: the second routed the 307 markers' nets again without a marker and mended the capacitance miss,
+and the fourth round's database passed the whole sign-off.

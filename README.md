@@ -12,44 +12,44 @@ hardened flat in ASAP7 with OpenROAD-flow-scripts.
 
 ![routed layout](runs/brunnera_sb_routed.png)
 
-Release 1.2 (commit 40ee10d, run record `runs/release_1_2.rst`) is the
-signed-off release: `make signoff SIGNOFF_ARGS=--release` at 6e0abf0 gave
-**SIGNOFF PASS** (29 checks pass; frozen, antenna, rebuilt, levels and faults
-not applicable), and all seven own checks passed. It closed by five ECO rounds
-(commits 678b0f8 and adbe56d on top of release 1.1 at d4efbbd, and release 1.0
-at 0b59926, frozen RTL of commit 72ae4dc), on databases built stage by stage
-across sessions. The die outline is 222.588 x 186.570 um (41,528 um2), within
-the locked goal.
+Main's RTL and constraints (commit 0037c29 and later) are signed off on the
+third layout of the mends (run records `runs/mends_layout_third.rst` and
+`runs/mends_layout_third_rounds.rst`): the whole sign-off run on the fourth ECO
+round's database gave **SIGNOFF PASS** (28 checks pass; frozen, antenna,
+rebuilt, levels, faults and record not applicable), with setup +9.8 ps at SS
+and hold +3.1 ps at FF, and all nine own checks passed on it. That layout is
+the second layout's build brought forward to 2c5f876 and run again from the
+tree stage, then four ECO rounds, each on the round before's database with
+sign-off's parasitics of it: the first round of 7fee554, the second of
+652ea72, the third of 295f06f and the fourth of 1818d92. The stages ran in one
+build folder; the second to fourth rounds ran the commands that `make -n`
+printed, since make would have run the earlier rounds again with the later
+script, and no rebuild from an empty `build/` at 1818d92 was run. The die
+outline is 221.886 x 186.030 um (41,277 um2), within the locked goal.
+`signoff run --release` was not run on this layout, so no release names it.
 
-Main's RTL and constraints have changed since release 1.2 (commit 0037c29),
-so release 1.2's layout no longer matches them. An install or a conversion
-that waits for a way now counts its corrected words once, in the attempt that
-writes (it counted each attempt), an idle D3 stage no longer counts `CORRECTED`
-or sets `ecc_corrected` from its power-up state, the D3 hit assertions are
-checked only while D3 holds a lookup, and the constraints budget 20 ps of skew
-between the `clk_core` and `clk_reg` pins on every path between the domains.
-Release 1.2's layout has the first two faults and was closed without the pin
-skew budget. A layout of main's RTL is not yet signed off. The third one (run
-record `runs/mends_layout_third.rst`: the second layout's build brought forward
-to 2c5f876 and run again from the tree stage, with the ECO round of 7fee554)
-gave SIGNOFF FAIL on the whole sign-off run, with every item of the design
-passing in equiv, rtl, gatesim, power and ir (each failed only on a pending
-row of the second layout, which `signoff/pending` no longer holds) and 21
-checks passing; two
-misses stay open: setup -20.4 ps at SS on 17 data inputs of the fill buffers,
-and 23.18 fF on one monitor output against 23.04 fF. Hold passes at every
-corner (+3.0 ps at FF), every path between the two clocks meets setup and hold
-with the pin skew budget, and all nine own checks pass on it. The open items
-stand in `signoff/pending`, each with its figure.
+Against release 1.2, main's RTL counts an install or a conversion that waits
+for a way once, in the attempt that writes (it counted each attempt), an idle
+D3 stage no longer counts `CORRECTED` or sets `ecc_corrected` from its
+power-up state, the D3 hit assertions are checked only while D3 holds a
+lookup, and the constraints budget 20 ps of skew between the `clk_core` and
+`clk_reg` pins on every path between the domains. Release 1.2's layout has
+the first two faults and was closed without the pin skew budget.
+
+Release 1.2 (commit 40ee10d, run record `runs/release_1_2.rst`) is the last
+release: `make signoff SIGNOFF_ARGS=--release` at 6e0abf0 gave SIGNOFF PASS
+(29 checks pass), and all seven own checks passed. It closed by five ECO rounds
+(commits 678b0f8 and adbe56d on top of release 1.1 at d4efbbd, and release 1.0
+at 0b59926, frozen RTL of commit 72ae4dc).
 
 Main's flow is release 1.3's one-pass flow (record `runs/one_pass_flow.rst`):
 the clock tree balanced from the root down, the scan enable tree rebuilt from
 the clock leaves with bounded fanout, the two-port SRAMs' write clock ahead of
 the registers so that their write pins need no hold cells, slew repaired with a
-10% margin from placement on, and one ECO round in place of five. Neither its
-first rebuild (commit b344207, record `runs/rebuild_1_3_first.rst`) nor the
-layouts of the mends has passed sign-off, so the figures below remain release
-1.2's, of the RTL before the mends.
+10% margin from placement on, and ECO rounds on sign-off's parasitics. Its
+first rebuild (commit b344207, record `runs/rebuild_1_3_first.rst`) has not
+passed sign-off. The table below keeps release 1.2's figures, of the RTL
+before the mends; the signed-off figures of the mends' layout follow it.
 
 The test command is `make ci` (run by `.ci/run`).
 
@@ -101,16 +101,44 @@ views and is an estimate.
 | scan shift, reset to known outputs | every chain, no unknown control output | 20 chains shift, control outputs known | `scripts/scan_shift.py`, `scripts/reset_x.py`, release run |
 | Liberty model against its SDC | port arcs meet | SS +46.2 / +28.7 ps, FF +198.7 / +13.1 ps (max / min) | OpenSTA on the views, release run record |
 
+### Signed-off layout of the mends
+
+Figures of the whole sign-off run on the fourth ECO round's database of the
+third layout of the mends (commit 1818d92, record
+`runs/mends_layout_third_rounds.rst`, `runs/signoff.csv` written by its
+`--record`), and of `make own-checks` on the same database.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| bench; coverage; mutants | all pass; 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 16 of 16 (1000 and 2000 cycles per kline); 100% and 99.7%; 90% and 100% | signoff `bench`, `coverage`, `mutants` |
+| setup at SS, TT, FF | not negative | +9.8, +121.5, +172.0 ps (func); +114.3 ps at SS in shift; -3.6 ps after the third round, -13.4 after the second, -20.4 after the first, -79.3 routed before the ECO | signoff `slack` |
+| hold at SS, TT, FF | not negative | +17.1, +13.8, +3.1 ps (both modes) | signoff `slack` |
+| output setup at SS; output hold at FF | not negative | +34.9 ps (`mac_ready`); +34.5 ps | signoff `slack` |
+| slew and capacitance | Liberty's limits | no pin over: worst slew 285.5 ps at SS, worst capacitance 15.8 fF | signoff `electrical` |
+| clock pin slew at TT | at most 60 ps | 45.6 ps | signoff `clocks` |
+| port registers from the clock mean | 5% of the period (55.6 ps) | 43.1 ps at SS, 49.1 ps at FF | signoff `clocks` |
+| `clk_core` skew at SS | aim of 60 ps | 71.1 ps; the aim is not met | signoff `clocks` |
+| paths between `clk_core` and `clk_reg` | meet with 20 ps of pin skew budgeted | worst hold +19.8 ps at FF, worst setup +211.9 ps at SS | `scripts/check_clock_pin_skew.tcl` |
+| cells; utilization; die | die at most 41,530 um2 (goal) | 78,533 placed, 11,896 um2, 58.2%; 68,006 synthesized (sign-off's count); 41,277 um2 | signoff `placement`, `size`, `goals` |
+| routing; DRC; LVS | no marker; no class beyond a stock block's; pass | 0 router violations, 1,010,890 um, 981,016 vias; 0 judged markers; pass | signoff `routing`, `drc`, `lvs` |
+| static IR drop | at most 3% per rail | 1.64% VDD, 1.44% VSS | signoff `ir` |
+| drop at the monitor's supply pins | at most 1% | 0.10% VDD, 0.09% VSS | `scripts/check_monitor_ir.py` |
+| droop path | at most 400 ps | 37.7 ps at SS, extracted | `scripts/check_droop_delay.tcl` |
+| SLVT share | at most 35% of cells | 13.4% of 78,533 | `scripts/check_vt_share.py` |
+| Liberty model against its SDC | port arcs meet | FF +189.8 / +30.9 ps (setup / hold) | own check `liberty-model` on the views of `make views` |
+| power on the workload | | 119.6 mW (2.39 mW leakage; most of it the SRAM and monitor figures, an estimate) | signoff `power` |
+| equivalence, gatesim, rtl, lock, placement, grid, macros, structure, design, crossings, corners, parasitics, constraints, sdc, exceptions | pass | pass | signoff |
+
 ![static drop on VDD](runs/brunnera_sb_drop_vdd.png)
 
-The drop map of VDD (scale 0 to 2.5%) comes from the whole sign-off run of
-release 1.2 (`make drop-map`), and the layout picture from the fifth round's
+The drop maps of both rails (scale 0 to 2.5%) come from this sign-off run
+(`make drop-map`), and the layout picture at the top from the fourth round's
 database (`make route-image`).
 
-Rows that name "release run" without a number are release 1.0's figures; the
-seven own checks passed again on the fifth round's database in the release 1.2
-run, but their figures there were not read into this table. The Liberty model
-check is release 1.0's and was not repeated on the later releases' views.
+Rows of the release 1.2 table that name "release run" without a number are
+release 1.0's figures; the seven own checks passed again on the fifth round's
+database in the release 1.2 run, but their figures there were not read into
+that table.
 
 ### Closed and open
 
@@ -120,30 +148,31 @@ chains cut from whole clock leaves, port registers at their pins and in their
 clock window, the power grid (no deck marker, 1.6% drop), global and detailed
 routing without markers, the GDS, setup, hold and slew at every corner in both
 modes, clock slew, the hand-off views and integration reports, and the checks
-above that pass. Release 1.2 left no pending row. `signoff/pending` now lists
-the misses of the third layout of the mends.
+above that pass. The mends of main's RTL and constraints are signed off on the
+fourth ECO round of their third layout, and `signoff/pending` holds no row
+(the file is removed, as release 1.2 left it).
 
-Not met in release 1.2, and no sign-off check: the `clk_core` skew aim of
-60 ps (132.7 ps) and the hold cell aim of at most 3,000 (3,830).
+Not met, and no sign-off check: the `clk_core` skew aim of 60 ps (71.1 ps on
+the signed-off layout of the mends, 132.7 ps in release 1.2) and the hold
+cell aim of at most 3,000 (3,116 instances named `hold*` in the fourth round's
+netlist, 3,830 in release 1.2).
 
-Open on main (the third layout of the mends, run record
-`runs/mends_layout_third.rst`, and `signoff/pending`):
+Open on main:
 
-- Setup -20.4 ps at SS on 17 data inputs of the fill buffers (bits 28 and 49
-  of all four) after the ECO round, whose estimate read +1.6 ps. Before the
-  round the worst path was fill buffer 0's data gate enable (-79.3 ps).
-- Capacitance 23.18 fF on the monitor output `reading[5]` against 23.04 fF:
-  that round gave repeaters only to the outputs it read over the limit.
-  Commit c217b26 gives every monitor output with far loads its repeaters; it
-  has not been laid out. A repair-only trial of it on the ECO database, with
-  sign-off's parasitics, read +25.0 ps of setup and +10.1 ps of hold by
-  estimate; that is no layout.
-- The ECO round's detailed routing stopped once at a pin without an access
-  point, started again, and left 307 markers in its own report, while
-  sign-off's routing, drc and lvs checks pass on the database.
-- `clk_reg` arrives 61.6 ps before `clk_core`'s mean at SS on that layout,
-  where the specification plans 10 ps.
-- The aims of release 1.3, which waits behind the mends: a rebuild within five
+- No release names the signed-off layout of the mends: `signoff run
+  --release` was not run on it, and the hand-off views of its `make views`
+  step were built in the run's folder and not delivered.
+- The layout was built stage by stage in one folder across commits (2c5f876
+  for the stages up to the tree and after it, 7fee554, 652ea72, 295f06f and
+  1818d92 for the four ECO rounds); a `make signoff` from an empty `build/` at
+  1818d92 would make all four rounds with that commit's script, and was not
+  run.
+- `clk_reg` arrives 61.5 ps before `clk_core`'s mean at SS on that layout,
+  where the specification plans 10 ps; every path between the domains meets
+  setup and hold with the 20 ps pin skew budget.
+- The ECO rounds' estimates of changed nets read 5.5 to 38.5 ps optimistic at
+  sign-off (record of the rounds); each round was judged only by sign-off.
+- The aims of release 1.3, which waited behind the mends: a rebuild within five
   hours, the SRAM clock leads, area and power at or below release 1.2's, the
   power split, and the reorder of scan hops across leaves.
 
@@ -194,7 +223,7 @@ on the views are in the run record; what the parent must provide is in
 | `flow/` | ORFS configuration and the floorplan, pin, grid, scan, clock, ECO and view scripts |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | bench inputs and the planted faults of the own checks |
-| `signoff/` | sign-off configuration and the specification's limits (open items go in `signoff/pending`, which release 1.2 removed with its last row) |
+| `signoff/` | sign-off configuration and the specification's limits (open items go in `signoff/pending`, which release 1.2 and the signed-off layout of the mends removed with its last row) |
 | `runs/` | table of runs, run records, layout pictures and the recorded sign-off figures |
 
 ## Tools
@@ -211,7 +240,7 @@ is the one used.
 | `make ci` | the test command: synthesis, floorplan and global placement with the floorplan check, the clock pin skew check and the early sign-off, beside signoff's lock, design, bench, coverage and mutant checks, then the reference model's tests and the four-state reset run with its planted faults |
 | `make place` | the flow through global placement |
 | `make final` | the flow to the routed database and GDS |
-| `make views` | the ECO round on the routed database and the hand-off views (GDS, LEF, Liberty of each corner, netlists, SPEF, SDC, the monitor's views), then the integration timing reports of each mode and corner |
+| `make views` | the ECO rounds (the first on the routed database, each later one on the round before's) and the hand-off views (GDS, LEF, Liberty of each corner, netlists, SPEF, SDC, the monitor's views), then the integration timing reports of each mode and corner |
 | `make report-excerpt`, `make route-image` | the committed summaries of the integration reports and the committed picture of the routed block |
 | `make drop-map` | the drop maps of both rails from the whole sign-off run's static analysis (`runs/`) |
 | `make signoff` | everything above, then the whole sign-off run and the project's own checks (hours) |
