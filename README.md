@@ -15,7 +15,8 @@ hardened flat in ASAP7 with OpenROAD-flow-scripts.
 Main's RTL and constraints (commit 0037c29 and later) are signed off on the
 third layout of the mends (run records `runs/mends_layout_third.rst` and
 `runs/mends_layout_third_rounds.rst`): the whole sign-off run on the fourth ECO
-round's database gave **SIGNOFF PASS** (28 checks pass; frozen, antenna,
+round's database (the files of 1818d92 without `signoff/pending`, as main now
+holds them) gave **SIGNOFF PASS** (28 checks pass; frozen, antenna,
 rebuilt, levels, faults and record not applicable), with setup +9.8 ps at SS
 and hold +3.1 ps at FF, and all nine own checks passed on it. That layout is
 the second layout's build brought forward to 2c5f876 and run again from the
@@ -172,6 +173,13 @@ Open on main:
   setup and hold with the 20 ps pin skew budget.
 - The ECO rounds' estimates of changed nets read 5.5 to 38.5 ps optimistic at
   sign-off (record of the rounds); each round was judged only by sign-off.
+- Three of the 30 mutants survive the bench (signoff `mutants`, which passes
+  at 90% and 100% in control logic; function checks of aed843c): the parity term
+  inverted in the selection of `rtl/sb_secded_decode.sv` line 78 (ownership
+  decoder 2), bit 0 of `difference_position` stuck at 1 (line 69, integrity
+  decoder 3), and `a2_valid` stuck at 1 at the write enable of data bank 3
+  (`rtl/sb_sram_64x64.sv` line 13). No test that kills them has been written
+  yet, and none was shown equivalent.
 - The aims of release 1.3, which waited behind the mends: a rebuild within five
   hours, the SRAM clock leads, area and power at or below release 1.2's, the
   power split, and the reorder of scan hops across leaves.
